@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work by reviewers who had no
+part in it, and a second set of cases was worked through the plan and the
+specification later. Each finding below was shown with a failing case. The
+table gives the fix and the test or run that covers it. The status column
+says whether that test or run exists and passes at the commit named in the
+README.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-1
+     - serious
+     - DVB-T2 8K PP7 with pilots packed two per word reached the store 96 carriers late, so grid points 6 to 90 were written after the canceller had used them.
+     - Each pilot is written into its half word as it arrives, with the bit mask. The lead is derived as 231 of 256 carriers at W = 6.
+     - Bench runs ``workload`` (PP7) and ``pilots`` (PP8), bit-exact against the model.
+   * - DR-2
+     - serious
+     - The first P2 symbol's fit used the previous frame's last symbols, so every frame wrote false slopes into the smoother.
+     - A DVB-T2 frame start clears the history and P2 symbols are never stored. The smoother holds its coefficients until three symbols are stored.
+     - Bench run ``frames``: frames of 7 symbols with two P2 symbols, against the model.
+   * - DR-3
+     - serious
+     - A core reset in mid-frame restarted the phase at 0, so data carriers were taken as pilots until the next frame flag.
+     - The phase is unknown until a ``frame`` flag arrives, and carriers pass unchanged until then. Each stored symbol keeps its phase.
+     - Bench run ``core_reset``: pass-through until the frame flag, cancellation after it.
+   * - DR-4
+     - minor
+     - The slope per symbol period was used as the change over the FFT window, so ISDB-T mode 3 with GI 1/8 over-cancelled by 12.5%.
+     - The normalizer divides by 1 + GI.
+     - Model test of the residual leakage at two guard intervals. Bench run ``guard``.
+   * - DR-5
+     - serious
+     - A second synchronizer on hresetn dropped a write in the first cycle after reset, and a core reset cleared the crossing bus.
+     - hresetn is used directly and its removal is timed. The crossing-bus stages have no reset.
+     - Bench runs ``hreset`` (write and read in the first cycle after reset) and ``core_reset`` (bus words two cycles later through it).
+   * - DR-6
+     - serious
+     - At the band edges grid points read pilots that do not exist, the tail grid points were never released, and taps reached into the next symbol.
+     - The pilot pair slides inside the band, the last carrier releases the tail, and taps outside 0 to N-1 are masked.
+     - Every bench run compares the first and last carriers of every symbol, at 1K, 2K and 8K.
+   * - DR-7
+     - serious
+     - An FFT size change between symbols switched one register set while the previous symbol was still in the delay line.
+     - A descriptor is latched at each first carrier and every unit uses the entry of its own symbol.
+     - Bench run ``config_change`` under full traffic, against the model.
+   * - DR-8
+     - serious
+     - mbist_mode raised in mid-symbol switched A_BIST_EN during an access, and zeros left the delay line as valid carriers afterwards.
+     - The datapath is held in reset during a self-test, every MEN is low a cycle either side of a change of A_BIST_EN, and leaving the test is a restart.
+     - Assertion in the macro wrappers. Bench run ``selftest`` entering the test in mid-symbol and resuming traffic.
+   * - DR-9
+     - serious
+     - Metal5 straps over the pin strip alone left every macro array unpowered.
+     - Metal5 straps cover every macro's whole height, and VDDARRAY! joins VDD.
+     - CI flow through placement, which fails on an unconnected supply.
+   * - DR-10
+     - serious
+     - An outer coefficient macro with write registers in the channel wrote back one cycle after its 6-cycle slot.
+     - The coefficient macros take the inner center and east slots, and their write inputs come straight from the update register.
+     - Assertion in the coefficient store that each write follows its read within 6 cycles. Placed timing of the write path.
+   * - DR-11
+     - serious
+     - The macro inputs need up to 1.05 ns of hold at the slow corner, so registers at the pins missed hold by about 0.5 ns.
+     - The macro clock branch runs about 0.5 ns early and hold repair adds the rest.
+     - Hold at slow and fast in every mode, and the skew report of the macro branch (first full pass).
+   * - DR-12
+     - minor
+     - A 10% balance rule over all eight chains could not hold with a short hclk chain.
+     - The rule covers chains 0 to 6. Chain 7 is as long as the hclk domain.
+     - Floorplan and scan check in CI, once the chains are stitched.
+   * - DR-13
+     - minor
+     - An ECO goal of 8.197 ns passed 121.996 MHz.
+     - The ECO goal is period_ns at most 8.196.
+     - Goals of the ECO sign-off configuration.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-14
+     - serious
+     - At the lower band edge of DVB-T2 PP8, a fit over four pilots per symbol needs carrier 282 before carrier 0 can be cancelled, beyond the 256 carriers of the delay line.
+     - Each symbol contributes the two pilots that bracket the grid point, and at the lower edge the first two pilots of the band. The release rule (g + 192) keeps the lead at 231.
+     - Model test of PP8 grid point 0. Bench run ``pilots`` (PP8, first carriers bit-exact).
+   * - DR-15
+     - serious
+     - A fit of intercept and time slope alone reads the frequency slope of a static delayed path as a change in time, a slope ratio of 0.147 for 8 samples in 8K PP7.
+     - Each symbol's pilots are interpolated in frequency to the grid point before the time fit, so the frequency slope enters every symbol alike.
+     - Model test with a static path delayed by 8 samples in 8K PP7: the slope stays near 0.
+   * - DR-16
+     - serious
+     - After a reset or self-test with the sources at different positions, the four branches stayed one round apart for good.
+     - Each branch discards carriers up to its next ``first`` and waits for the other three. A failed flag check realigns in the same way.
+     - Bench run ``core_reset`` with the four sources held at different positions when the reset is asserted. Run ``flow_control`` with a misaligned flag.
+   * - DR-17
+     - serious
+     - After a core reset alone the core fell back to its reset configuration while the register file still read ISDB-T, and a write during a transfer was lost.
+     - The core reports when it holds no configuration, the register file sends it again, and the core takes no carriers until it has one. A write during a transfer is followed by one more transfer.
+     - Bench run ``core_reset`` in ISDB-T, which differs from the reset configuration, with a write during a running transfer.
+
