@@ -1,0 +1,309 @@
+// Memory self-test controller
+
+module icic_mbist (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clock_gate_test,
+  input  logic             start,
+  input  logic             mbist_mode,
+  output logic             mbist_hold,
+  output logic             busy,
+  output logic             done,
+  output logic             fail,
+  output logic [13:0]      fails,
+  output logic [31:0]      signature,
+  output logic             bist_en,
+  output logic             bist_men,
+  output logic             bist_wen,
+  output logic             bist_ren,
+  output logic [8:0]       bist_addr,
+  output logic [63:0]      bist_din,
+  output logic [63:0]      bist_bm,
+  input  logic [7:0][63:0] pilot_dout,
+  input  logic [3:0][63:0] coef_dout,
+  input  logic [1:0][47:0] delay_dout
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ENTER,
+    MARCH,
+    LEAVE
+  } phase_t;
+
+  localparam logic [31:0] MISR_TAPS = 32'h0040_0007;
+
+  phase_t     phase;
+  logic [1:0] guard;
+  logic [2:0] element;
+  logic [8:0] address;
+  logic       second;
+  logic       mode_seen;
+  logic       launch;
+  logic       read_op;
+  logic       down;
+  logic       data_bit;
+
+  // Start on a request or on the rising edge of mbist_mode
+  // A register request is dropped while mbist_mode is high or a test runs.
+  assign launch = (phase == IDLE) && (mbist_mode ? !mode_seen : start);
+
+  // Decode the March C- element
+  // Elements 0 to 5 are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+  // down(r1,w0) and up(r0). Every element writes element[0] and reads its
+  // inverse.
+  assign read_op = (element != 3'd0) && !second;
+  assign down = (element == 3'd3) || (element == 3'd4);
+
+  // Step the sequence
+  // ENTER and LEAVE each last four cycles, so that BIST_EN changes with every
+  // memory enable low a cycle either side and the datapath reset covers them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      guard <= 2'd0;
+      element <= 3'd0;
+      address <= 9'd0;
+      second <= 1'b0;
+      mode_seen <= 1'b0;
+    end else begin
+      mode_seen <= mbist_mode;
+      case (phase)
+        IDLE: begin
+          if (launch) begin
+            phase <= ENTER;
+          end
+        end
+        ENTER: begin
+          guard <= guard + 2'd1;
+          if (&guard) begin
+            phase <= MARCH;
+          end
+        end
+        MARCH: begin
+          if (read_op && element != 3'd5) begin
+            second <= 1'b1;
+          end else begin
+            second <= 1'b0;
+            address <= address + 9'd1;
+            if (&address) begin
+              if (element == 3'd5) begin
+                element <= 3'd0;
+                phase <= LEAVE;
+              end else begin
+                element <= element + 3'd1;
+              end
+            end
+          end
+        end
+        LEAVE: begin
+          guard <= guard + 2'd1;
+          if (&guard) begin
+            phase <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Drive the BIST bus from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else begin
+      bist_men <= phase == MARCH;
+      bist_wen <= (phase == MARCH) && !read_op;
+      bist_ren <= (phase == MARCH) && read_op;
+    end
+  end
+
+  // Drive BIST_EN, address and data
+  // BIST_EN has no reset on purpose. A core reset sends the sequencer to IDLE
+  // and the enables low at once, and BIST_EN follows at the next edge, so the
+  // macros never see BIST_EN change next to an access.
+  always_ff @(posedge clk) begin
+    bist_en <= (phase == ENTER) || (phase == MARCH) || ((phase == LEAVE) && !guard[1]);
+    bist_addr <= down ? ~address : address;
+    data_bit <= element[0];
+  end
+
+  // Set every mask bit together with the memory enable
+  assign bist_din = {64{data_bit}};
+  assign bist_bm = {64{bist_men}};
+
+  // Hold the datapath in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_hold <= 1'b0;
+    end else begin
+      mbist_hold <= mbist_mode || launch || (phase == ENTER) || (phase == MARCH)
+                    || ((phase == LEAVE) && !(&guard));
+    end
+  end
+
+  assign busy = phase != IDLE;
+
+  // Track each read down the compare pipeline
+  logic read_issued;
+  logic compare_valid;
+  logic fold_valid;
+  logic issue_expected;
+  logic issue_delay;
+  logic compare_expected;
+  logic compare_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      compare_valid <= 1'b0;
+      fold_valid <= 1'b0;
+    end else begin
+      read_issued <= bist_ren;
+      compare_valid <= read_issued;
+      fold_valid <= compare_valid;
+    end
+  end
+
+  // Carry the expected value and the low-half flag along
+  always_ff @(posedge clk) begin
+    issue_expected <= !data_bit;
+    issue_delay <= !bist_addr[8];
+    compare_expected <= issue_expected;
+    compare_delay <= issue_delay;
+  end
+
+  // Capture every macro output at its pins
+  // Each macro gets its own clock gate, placed with its capture register.
+  // A 256-word macro counts only for reads below address 256.
+  logic [13:0]      mismatch;
+  logic [13:0][31:0] word_fold;
+
+  for (genvar i = 0; i < 8; i++) begin : pilot_stage
+    logic        capture_clk;
+    logic [63:0] capture;
+
+    icic_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_issued),
+      .test_enable(clock_gate_test),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture <= pilot_dout[i];
+    end
+
+    assign mismatch[i] = compare_expected ? !(&capture) : |capture;
+    assign word_fold[i] = capture[63:32] ^ capture[31:0];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : coef_stage
+    logic        capture_clk;
+    logic [63:0] capture;
+
+    icic_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_issued),
+      .test_enable(clock_gate_test),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture <= coef_dout[i];
+    end
+
+    assign mismatch[8 + i] = compare_expected ? !(&capture) : |capture;
+    assign word_fold[8 + i] = capture[63:32] ^ capture[31:0];
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : delay_stage
+    logic        capture_clk;
+    logic [47:0] capture;
+
+    icic_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_issued),
+      .test_enable(clock_gate_test),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture <= delay_dout[i];
+    end
+
+    assign mismatch[12 + i] = compare_delay && (compare_expected ? !(&capture) : |capture);
+    assign word_fold[12 + i] = compare_delay ? ({16'd0, capture[47:32]} ^ capture[31:0]) : 32'd0;
+  end
+
+  // Collect the per-macro fail flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fails <= 14'd0;
+    end else if (launch) begin
+      fails <= 14'd0;
+    end else if (compare_valid) begin
+      fails <= fails | mismatch;
+    end
+  end
+
+  assign fail = |fails;
+
+  // Fold the read words into one MISR input
+  logic [31:0] fold;
+  logic [31:0] misr_input;
+  logic        fold_clk;
+
+  always_comb begin
+    fold = 32'd0;
+    for (int i = 0; i < 14; i++) begin
+      fold = fold ^ word_fold[i];
+    end
+  end
+
+  icic_clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(compare_valid),
+    .test_enable(clock_gate_test),
+    .gated_clk(fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    misr_input <= fold;
+  end
+
+  // Step the MISR, x^32 + x^22 + x^2 + x + 1
+  // The seed is loaded during ENTER rather than at launch, so the gate enable
+  // comes from registers only and never from the start inputs.
+  logic signature_clk;
+
+  icic_clock_gate u_signature_gate (
+    .clk(clk),
+    .enable((phase == ENTER) || fold_valid),
+    .test_enable(clock_gate_test),
+    .gated_clk(signature_clk)
+  );
+
+  always_ff @(posedge signature_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signature <= 32'd0;
+    end else if (phase == ENTER) begin
+      signature <= 32'hFFFF_FFFF;
+    end else begin
+      signature <= {signature[30:0], 1'b0} ^ (signature[31] ? MISR_TAPS : 32'd0) ^ misr_input;
+    end
+  end
+
+  // Report the end of a test
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else if (launch) begin
+      done <= 1'b0;
+    end else if ((phase == LEAVE) && (&guard)) begin
+      done <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+// 512x64 SRAM wrapper
+
+module icic_sram_512x64 (
+  input  logic        clk,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [8:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] bm,
+  output logic [63:0] dout,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm
+);
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(wen),
+    .A_REN(ren),
+    .A_ADDR(addr),
+    .A_DIN(din),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM(bm),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM(bist_bm)
+  );
+
+  // Check the quiet edges around a BIST_EN change
+  // The macro allows no access in the cycle before or after BIST_EN changes and
+  // its Liberty does not check this, so both enables must be low at the edge
+  // before the change, at it and after it.
+  logic memory_idle;
+
+  assign memory_idle = !men && !bist_men;
+
+  assert property (@(posedge clk) $changed(bist_en) |-> memory_idle && $past(memory_idle));
+  assert property (@(posedge clk) $past(bist_en) != $past(bist_en, 2) |-> memory_idle);
+
+endmodule
