@@ -1,0 +1,72 @@
+# icic build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -no_init -exit
+SIGNOFF_CONFIG ?= signoff/icic.toml
+DESIGN_JSON ?= design.json
+export ICIC_DESIGN := $(DESIGN_JSON)
+
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+PERIODS := 8.51 8.196
+
+.PHONY: synth floorplan pdn place timing early check-floorplan check-floorplan-fault ci-flow clean-flow
+
+# Synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
+	@mkdir -p $(LOGS)
+	TMPDIR=/tmp yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
+
+# Floorplan, power grid and placement
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# Timing after placement at both core periods
+timing: $(BUILD)/4_place.odb
+	pids=""; for period in $(PERIODS); do \
+	  CORE_PERIOD=$$period $(OPENROAD) flow/timing.tcl > $(LOGS)/timing_$$period.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^timing:' $(LOGS)/timing_*.log; exit $$status
+
+# Sign-off's early checks on the placed database
+early: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb
+
+# Floorplan and scan targets, and the same check on a rotated macro
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-floorplan-fault: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/rotate_macro.tcl > $(LOGS)/rotate_macro.log 2>&1
+	if CHECK_DB=$(BUILD)/fault/4_place_rotated.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a rotated macro"; exit 1; \
+	fi
+	grep '^FAIL  u_coef_ram_b0 orientation R180' $(LOGS)/check_floorplan_fault.log
+	@echo "check-floorplan-fault: the check failed on the rotated macro, as it must"
+
+# Continuous integration: flow through placement, then the checks
+ci-flow: place
+	$(MAKE) --no-print-directory timing check-floorplan check-floorplan-fault early
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/reports $(BUILD)/logs $(BUILD)/fault

@@ -1,0 +1,91 @@
+# icic flow settings
+
+# Design
+set design_top icic
+set build_dir build/flow
+set design_json [expr {[info exists ::env(ICIC_DESIGN)] ? $::env(ICIC_DESIGN) : "design.json"}]
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macro_lefs {}
+foreach master $macro_masters { lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef }
+
+# Corners, named as the Liberty files end
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set macro_fast_corner fast_1p32V_m55C
+set cell_libs(slow) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib
+set cell_libs(fast) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib
+set macro_libs(slow) {}
+set macro_libs(fast) {}
+foreach master $macro_masters {
+  lappend macro_libs(slow) $kit_dir/sg13g2_sram/lib/${master}_$slow_corner.lib
+  lappend macro_libs(fast) $kit_dir/sg13g2_sram/lib/${master}_$macro_fast_corner.lib
+}
+
+# Synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_* sg13g2_sdf* sg13g2_dlygate*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Timing
+set core_periods {8.51 8.196}
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_utilization 0.53
+set aspect_ratio 1.6
+set die_margin 10.08
+set macro_gap 200.0
+set macro_channel 70.0
+set macro_halo 10.0
+set min_side_margin 20.0
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Placement
+set threads 8
+set place_density 0.60
+
+# Macro plan: instance, row and slot. The kit's SRAM LEFs put every signal
+# pin on the bottom edge (y = 0, Metal2 and Metal3), so R0 faces the pins
+# south and MX faces them north. Rows north of the center band use R0 and
+# rows south of it MX, so every pin edge faces the logic.
+set macro_plan {
+  u_pilot_ram_b0_k0 north_outer west
+  u_pilot_ram_b1_k0 north_outer center
+  u_pilot_ram_b1_k1 north_outer east
+  u_pilot_ram_b0_k1 north_inner west
+  u_coef_ram_b0     north_inner center
+  u_coef_ram_b1     north_inner east
+  u_pilot_ram_b2_k1 south_inner west
+  u_coef_ram_b2     south_inner center
+  u_coef_ram_b3     south_inner east
+  u_pilot_ram_b2_k0 south_outer west
+  u_pilot_ram_b3_k0 south_outer center
+  u_pilot_ram_b3_k1 south_outer east
+  u_delay_ram_0     band_north  center
+  u_delay_ram_1     band_south  center
+}
+array set row_orientation {
+  north_outer R0 north_inner R0 band_north MX band_south R0 south_inner MX south_outer MX
+}
+
+# Pin sides
+set pins_west {carrier_in* h* core_clk core_rst_n test_mode scan_enable scan_in* scan_out* mbist_mode mbist_done mbist_fail}
+set pins_east {carrier_out*}
+set pins_north {tdi_in*}
+set pins_south {tdi_out*}
+
+# Scan chains: 0 to 6 on core_clk, 7 on hclk
+set core_chains 7
+set scan_cell_pattern sg13g2_sdf*
