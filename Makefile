@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place timing early check-floorplan check-floorplan-fault ci-flow clean-flow
+.PHONY: synth floorplan pdn place timing early check-floorplan check-floorplan-fault picture ci-flow clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -37,8 +37,11 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(BUILD)/4_2_resized.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(BUILD)/4_place.odb: $(BUILD)/4_2_resized.odb flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/repair.log
 
 # Timing after placement at both core periods
 timing: $(BUILD)/4_place.odb
@@ -46,7 +49,7 @@ timing: $(BUILD)/4_place.odb
 	  CORE_PERIOD=$$period $(OPENROAD) flow/timing.tcl > $(LOGS)/timing_$$period.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h '^timing:' $(LOGS)/timing_*.log; exit $$status
+	grep -hE '^(timing|limits):' $(LOGS)/timing_*.log; exit $$status
 
 # Sign-off's early checks on the placed database
 early: $(BUILD)/4_place.odb
@@ -63,6 +66,17 @@ check-floorplan-fault: $(BUILD)/4_place.odb
 	fi
 	grep '^FAIL  u_coef_ram_b0 orientation R180' $(LOGS)/check_floorplan_fault.log
 	@echo "check-floorplan-fault: the check failed on the rotated macro, as it must"
+	$(OPENROAD) scripts/end_chain_on_sync.tcl > $(LOGS)/end_chain_on_sync.log 2>&1
+	if CHECK_DB=$(BUILD)/fault/4_place_sync.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_sync.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a chain that ends on a synchronizer stage"; exit 1; \
+	fi
+	grep '^FAIL  .* synchronizer stages followed' $(LOGS)/check_floorplan_sync.log
+	@echo "check-floorplan-fault: the check failed on the chain that ends on a synchronizer stage, as it must"
+
+# Placement picture for the documents
+# The picture is drawn without a display, by Qt's offscreen platform.
+picture: $(BUILD)/4_place.odb scripts/place_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/place_picture.tcl 2>&1 | tee $(LOGS)/place_picture.log
 
 # Continuous integration: flow through placement, then the checks
 ci-flow: place
@@ -70,3 +84,13 @@ ci-flow: place
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/reports $(BUILD)/logs $(BUILD)/fault
+
+# Model tests, the bench through sign-off, and the flow through placement
+.PHONY: model-test bench ci
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+ci: model-test bench ci-flow

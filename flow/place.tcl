@@ -3,14 +3,13 @@ source flow/setup.tcl
 source flow/checks.tcl
 load_stage 3_pdn
 set_layer_parasitics
-read_constraints [lindex $core_periods 0]
+read_constraints $repair_period
 check_macros
 check_supplies
+foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 
-# Spread the cells
-# Timing-driven mode is left off, since it rebuffers nets that the later
-# repair steps own and doubles the run time.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Spread the cells, weighting the nets of failing paths
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $build_dir/4_1_global_place.odb
 
 # Stitch the scan chains by location
@@ -18,7 +17,6 @@ source flow/stitch.tcl
 check_constrained
 
 # Buffer the ports and repair slew, capacitance and fanout
-foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
@@ -30,4 +28,4 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 detailed_placement
 check_placement
 report_design_area
-write_db $build_dir/4_place.odb
+write_db $build_dir/4_2_resized.odb

@@ -2,7 +2,7 @@
 
 # Design
 set design_top icic
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(ICIC_BUILD_DIR)] ? $::env(ICIC_BUILD_DIR) : "build/flow"}]
 set design_json [expr {[info exists ::env(ICIC_DESIGN)] ? $::env(ICIC_DESIGN) : "design.json"}]
 
 # Kit
@@ -55,6 +55,9 @@ set pin_layer_vertical Metal2
 # Placement
 set threads 8
 set place_density 0.60
+set repair_period [lindex $core_periods end]
+set repair_tns_percent 100
+set repair_passes 200
 
 # Macro plan: instance, row and slot. The kit's SRAM LEFs put every signal
 # pin on the bottom edge (y = 0, Metal2 and Metal3), so R0 faces the pins

@@ -46,11 +46,22 @@ proc read_constraints {period {sdc constraints/func.sdc}} {
 }
 
 # The macro whose hierarchical name holds the given instance name
+# A numbered name such as u_delay_ram_1 also matches the instance u_delay_ram
+# under the generate block index [1], which is how a loop of wrappers comes
+# out of synthesis (odb keeps the brackets escaped).
 proc find_macro {name} {
+  set patterns [list "(^|\[./\])${name}(\[./\]|\$)"]
+  if {[regexp {^(.+)_([0-9]+)$} $name -> base index]} {
+    lappend patterns "\\\\?\\\[${index}\\\\?\\\]\\.${base}(\[./\]|\$)"
+  }
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
-      lappend found $inst
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
     }
   }
   if {[llength $found] != 1} { error "expected one macro named $name, found [llength $found]" }

@@ -16,7 +16,12 @@ set includes {}
 if {[dict exists $design inc]} {
   foreach dir [dict get $design inc] { lappend includes -I $dir }
 }
-read_slang -D SYNTHESIS --ignore-assertions --top $design_top {*}$includes {*}$sources
+# Override the window for the size sweep only
+set overrides {}
+if {[info exists ::env(WINDOW_HALF_WIDTH)]} {
+  lappend overrides -G WINDOW_HALF_WIDTH=$::env(WINDOW_HALF_WIDTH)
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $design_top {*}$overrides {*}$includes {*}$sources
 hierarchy -check -top $design_top
 
 # Elaborate and flatten
@@ -32,7 +37,9 @@ set dont_use_args {}
 foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
 dfflibmap -liberty $cell_libs(slow) {*}$dont_use_args
 opt
-abc -liberty $cell_libs(slow) {*}$dont_use_args
+# Map for delay at the 122 MHz period, because area mapping left ripple adders in the neighbor sum
+set delay_target [expr {int([tcl::mathfunc::min {*}$core_periods] * 1000)}]
+abc -D $delay_target -liberty $cell_libs(slow) {*}$dont_use_args
 opt_clean -purge
 
 # Tie constants and clean up the netlist

@@ -257,6 +257,57 @@ if {$stitched == 0} {
   report [expr {$in_chains == $stitched}] "every stitched scan flop is in a chain: $in_chains of $stitched"
 }
 
+# Loads of a net, through buffers: pins as instance and pin name, and ports
+proc net_loads {net} {
+  set pins {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getBTerms] { lappend ports [$term getName] }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend pins [list $inst $pin]
+      }
+    }
+  }
+  return [list $pins $ports]
+}
+
+# Check that scan leaves every synchronizer stage with one load
+# A stage of a synchronizer is a flop named *sync* whose output drives exactly
+# one functional pin, the D pin of another *sync* flop. Its scan output must
+# go to that same flop and to no port.
+set stages 0
+set split {}
+foreach inst [$block getInsts] {
+  if {![string match $scan_cell_pattern [[$inst getMaster] getName]] || ![string match *sync* [$inst getName]]} continue
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  lassign [net_loads $net] pins ports
+  set functional {}
+  set scan {}
+  foreach load $pins {
+    if {[lindex $load 1] eq "SCD"} { lappend scan [lindex $load 0] } else { lappend functional $load }
+  }
+  if {[llength $functional] != 1} continue
+  lassign [lindex $functional 0] next pin
+  if {$pin ne "D" || ![string match *sync* [$next getName]]} continue
+  incr stages
+  if {[llength $ports] || $scan ne [list $next]} {
+    set name [string map {\\ {}} [$inst getName]]
+    set scan_names [lmap flop $scan {string map {\\ {}} [$flop getName]}]
+    lappend split "$name (scan to [join [concat $scan_names $ports] {, }])"
+  }
+}
+report [expr {$stages > 0 && [llength $split] == 0}] \
+  "$stages synchronizer stages followed in their chain by the next stage alone: [llength $split] split [lrange $split 0 2]"
+
 if {$failures} {
   puts "check_floorplan: FAIL, $failures checks failed"
   exit 1

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one full-size run of the flow. Records of the runs that decided
+something are listed below the table.
+
+==============================  ================  ==========  ============  ============  ========  =====  ============
+Run                             Stage reached     WNS (ns)    TNS (ns)      Hold (ns)     Overflow  DRC    Area (um2)
+==============================  ================  ==========  ============  ============  ========  =====  ============
+first RTL, 8.51 ns              detailed place    -6.348      -1062.73      -0.235        not run   n/a    2,876,394
+first RTL, 8.196 ns             detailed place    -6.662      -1342.98      -0.235        not run   n/a    2,876,394
+timing-driven, 8.51 ns          setup repair      -2.443      -42.03        -0.248        not run   n/a    2,872,144
+timing-driven, 8.196 ns         setup repair      -2.757      -51.60        -0.248        not run   n/a    2,872,144
+==============================  ================  ==========  ============  ============  ========  =====  ============
+
+Area is standard cells and macros. WNS and TNS are setup at the slow corner,
+hold is at the fast corner, both from placement estimates with ideal clocks.
+The setup repair works at 8.196 ns, and the same database is timed at both
+periods.
+
+Records
+-------
+
+- First placement of the RTL
+- Power grid: Metal5 straps over the logic
+- Scan chains and synchronizers
+- Timing-driven placement and setup repair
