@@ -190,8 +190,10 @@ carrier:
 A restart is any of: the end of a core reset, the end of a self-test, a
 realignment of the branches (input stage), and a configuration transfer that
 changes ``STANDARD``, ``FFT_MODE`` or ``PATTERN``, or clears ``ENABLE``.
-Changes of ``GI``, ``SMOOTH_SHIFT`` and ``NUM_P2`` take effect at the next
-symbol without a restart. A configuration transfer that completes in the
+A transfer that changes these fields restarts at the next first carrier even
+when a later transfer restores the old values before it. Changes of ``GI``,
+``SMOOTH_SHIFT`` and ``NUM_P2`` take effect at the next symbol without a
+restart. A configuration transfer that completes in the
 core at least 16 core clock cycles before a first carrier enters applies to
 that symbol. The order against a first carrier that enters sooner is free.
 

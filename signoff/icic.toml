@@ -8,9 +8,11 @@ gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_512x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_256x48_model.sv"]
 
 [[mode]]
 name = "func"

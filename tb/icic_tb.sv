@@ -170,8 +170,10 @@ module icic_tb;
     .mbist_fail         (mbist_fail)
   );
 
-  // Single slave on the bus
-  assign hready = hreadyout;
+  // Bus ready, with another slave on the bus that can insert wait states
+  logic other_ready = 1'b1;
+
+  assign hready = hreadyout && other_ready;
 
   // Run selection and vectors
   string       test_name = "";
@@ -494,7 +496,7 @@ module icic_tb;
     end
   endtask
 
-  // Let the symbols in flight end early, and resume with entry resume
+  // Allow the symbols in flight to end early
   function automatic void expect_cut(int resume);
     score_resume = resume;
     for (int b = 0; b < BRANCHES; b++)
@@ -604,6 +606,40 @@ module icic_tb;
     logic [31:0] value;
     ahb_read(address, value);
     expect_value(what, value, expected);
+  endtask
+
+  // Hold a write to CTRL in its address phase while another slave stretches its data phase.
+  // The other slave's write data asks for a self-test, so a slave that samples its address
+  // phase while hready is low writes SELFTEST and starts a test.
+  task automatic ahb_wait_state_check();
+    logic [31:0] status;
+    note("AHB-Lite address phase held through 30 wait states of another slave");
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = CTRL_ADDRESS;
+    @(posedge hclk);
+    #1;
+    other_ready = 1'b0;
+    hwdata = SELFTEST_REQUEST | 32'h1;
+    hsel = 1'b1;
+    repeat (30) @(posedge hclk);
+    #1;
+    other_ready = 1'b1;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 12'h0;
+    hwdata = 32'h0;
+    ahb_expect(CTRL_ADDRESS, 32'h0, "CTRL written after wait states");
+    repeat (20) @(posedge hclk);
+    ahb_read(STATUS_ADDRESS, status);
+    if (status[SELFTEST_BUSY] || status[SELFTEST_DONE] || mbist_done)
+      error($sformatf("a self-test started from another slave's write data (STATUS %08h)", status));
   endtask
 
   // Configuration handling
@@ -813,7 +849,7 @@ module icic_tb;
     end
   endtask
 
-  // Register file after reset: values, masks, aliases and read-only fields
+  // Check reset values, field masks, aliases and read-only registers
   task automatic check_registers();
     note("register file checks");
     ahb_expect(ID_ADDRESS, ID_VALUE, "ID");
@@ -846,6 +882,7 @@ module icic_tb;
     expect_value("CTRL after writing all ones but SELFTEST", op_data[1], CTRL_FIELDS & ~SELFTEST_REQUEST);
     expect_value("CONFIG after writing zero", op_data[4], 32'h0);
     expect_value("CTRL after writing zero", op_data[5], 32'h0);
+    ahb_wait_state_check();
     wait_configuration_idle();
   endtask
 
@@ -893,6 +930,8 @@ module icic_tb;
           default: abort($sformatf("symbol %0d: unknown event %0d", s, kind));
         endcase
       end
+      if (test_name == "flow_control" && s == 3)
+        pause_sources(entry_of_symbol[2]);
       if (changed && kind != EVENT_REGISTER_RESET) begin
         previous = entry_of_symbol[s - 1];
         wait_sources_past(previous, plan_carriers[previous] - 200);
@@ -903,9 +942,40 @@ module icic_tb;
 
     wait_drained(20_000);
     final_checks();
+    if (test_name == "selftest")
+      status_after_register_reset();
   endtask
 
-  // Write CONFIG again while its first transfer still runs; the newest value must reach the core
+  // The status registers read zero after hresetn until the core's next status word arrives
+  task automatic status_after_register_reset();
+    note("hresetn after the self-tests, status read in the first cycle after");
+    register_reset_pulse(2);
+    ahb_op(0, 1'b0, SIGNATURE_ADDRESS);
+    ahb_op(1, 1'b0, STATUS_ADDRESS);
+    ahb_sequence(2, 1'b1);
+    expect_value("SELFTEST_SIGNATURE in the first cycle after hresetn", op_data[0], 32'h0);
+    expect_value("STATUS in the first cycle after hresetn", op_data[1] & 32'h7E, 32'h0);
+    wait_core_configured();
+    ahb_expect(SIGNATURE_ADDRESS, meta_memory[2], "SELFTEST_SIGNATURE once the status word has arrived");
+  endtask
+
+  // Pause every source in mid-symbol, so that the unfinished symbol must stay 256 carriers behind
+  task automatic pause_sources(int entry);
+    wait_sources_past(entry, plan_carriers[entry] / 2);
+    note($sformatf("all sources pause for 3000 cycles in %s", entry_name(entry)));
+    for (int b = 0; b < BRANCHES; b++)
+      source_hold[b] = 1'b1;
+    repeat (3000) @(posedge core_clk);
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (score_entry[b] != entry || source_entry[b] != entry)
+        error($sformatf("branch %0d: the pause did not stay inside %s", b, entry_name(entry)));
+      else if (score_carrier[b] > source_carrier[b] - 240)
+        error($sformatf("branch %0d: %0d carriers left while %0d have entered and the symbol is unfinished", b, score_carrier[b], source_carrier[b]));
+      source_hold[b] = 1'b0;
+    end
+  endtask
+
+  // Write CONFIG again while its first transfer still runs, so that the newest value must reach the core
   task automatic configure_while_busy(logic [31:0] ctrl, logic [31:0] configuration);
     logic [31:0] decoy;
     decoy = configuration ^ 32'h0000_0027;
@@ -984,7 +1054,7 @@ module icic_tb;
     selftest_quiet = 1'b1;
     started = cycle;
 
-    // Raise mbist_mode during the test: no second test may start
+    // Raise mbist_mode during the test, which must not start a second one
     repeat (1000) @(posedge core_clk);
     #1;
     mbist_mode = 1'b1;
@@ -1035,7 +1105,7 @@ module icic_tb;
     if (mbist_fail !== 1'b0)
       error("mbist_fail is set after a fault-free self-test");
 
-    // Request a test through CTRL while mbist_mode is high: it must be dropped
+    // Request a test through CTRL while mbist_mode is high, which the core must drop
     ahb_write(CTRL_ADDRESS, ctrl | SELFTEST_REQUEST);
     wait_selftest_request_taken(ctrl);
     repeat (50) @(posedge core_clk);
