@@ -91,6 +91,6 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 ci: model-test bench ci-flow

@@ -36,8 +36,10 @@ carrier and subtracts
    L(l) = \sum_{0 < |m| \le W} \Xi(m) z(l+m)
         = -j \sum_{m=1}^{W} \frac{z(l+m) - z(l-m)}{2 \pi m}
 
-W is the parameter ``WINDOW_HALF_WIDTH`` of module ``icic`` (3 to 6). Taps
-outside carriers 0 to N-1 of the same symbol count as zero.
+W is the parameter ``WINDOW_HALF_WIDTH`` of module ``icic`` (3 to 6). Its
+value is 3, the value whose first synthesis came nearest the planned size of
+32,000 cells (37,889 logic cells, against 40,183 at W = 4). Taps outside
+carriers 0 to N-1 of the same symbol count as zero.
 
 A least-squares fit over three symbols gives the slope *b* per symbol period
 Tu (1 + GI). The leakage weights need the change over the FFT window Tu, so
@@ -566,3 +568,85 @@ Every macro output is captured by a register placed at its pins, because the
 slow-corner read takes 6.48 ns (512x64) and 5.32 ns (256x48), which leaves
 about 1 ns at 122 MHz after derate and uncertainty. The bank and branch
 multiplexers come one cycle later.
+
+Floorplan
+---------
+
+The core is a rectangle with its long edges north and south. Its size comes
+from the synthesized netlist at a starting utilization of 53%, counting the
+standard cells with their scan flip-flops and the 14 macros:
+
+.. table:: Area at the first placement (W = 3)
+
+   ==========================================  ============
+   item                                        area (mm2)
+   ==========================================  ============
+   12 macros of 512x64 (784.48 x 191.34 um)    1.801
+   2 macros of 256x48 (596.48 x 118.78 um)     0.142
+   standard cells with scan flip-flops         0.807
+   core at 53%                                 5.184
+   ==========================================  ============
+
+At a ratio of 1.6:1 this gives a core of about 2,881 x 1,799 um. The width
+holds three 512x64 macros and two gaps of 200 um with a margin at each edge,
+and the height holds four macro rows (765 um), two channels of about 73 um
+and a center band of about 890 um.
+
+Every signal pin of both macro types lies on the bottom edge on Metal2 and
+Metal3. The rows north of the center band are therefore placed R0, with their
+pins facing south, and the rows south of it MX, with their pins facing north.
+From north to south:
+
+#. North outer row at the north core edge: pilot macros of branch 0 (west)
+   and branch 1 (center and east).
+#. North channel for the capture and write registers of the outer row.
+#. North inner row: pilot macro of branch 0 (west), coefficient macros of
+   branches 0 (center) and 1 (east), next to the center band.
+#. Center band: input stage and register file at the west edge, pilot
+   extractor, regression engine, normalizer and smoother, the two delay-line
+   macros back to back, canceller and output stage at the east edge.
+#. South inner row: pilot macro of branch 2 (west), coefficient macros of
+   branches 2 (center) and 3 (east).
+#. South channel.
+#. South outer row at the south core edge: pilot macros of branch 2 (west)
+   and branch 3 (center and east).
+
+The two gaps line up through all four rows, so that the outer macros reach
+the center band on Metal2 and Metal4 and the crossing bus can pass. Its pins
+lie on the north and south edges over the west gap, with the first register
+stage at the north edge and the second at the south edge. The carrier inputs,
+the AHB-Lite port, the clocks, the resets and the test ports are on the west
+edge, and the carrier outputs on the east edge. Every macro has a keep-out
+halo of 10 um.
+
+The power grid has Metal1 rails, TopMetal1 straps north to south (also the
+block's supply pins) and Metal5 straps east to west over every macro, over
+its whole height, because VDDARRAY! covers only the array from 45.5 um above
+the pin edge and VDD! only the pin strip. VDDARRAY! is joined to VDD.
+TopMetal2 is left to the chip. Signals are routed on Metal1 to Metal5.
+
+Clocking and margins
+--------------------
+
+The 512x64 macro's read takes 6.80 ns at the slow corner in its Liberty, and
+the 256x48 macro's 5.32 ns. At 8.196 ns with 0.25 ns uncertainty, the 5% late
+derate and a capture setup of about 0.36 ns, about 0.2 ns is left for the
+wire from the macro pin to its capture register. That is why the capture
+registers sit at the macro pins and every multiplexer comes one cycle later.
+
+The macro inputs need up to 1.05 ns of hold at the slow corner (A_DIN) and
+0.85 ns (A_ADDR), while a register next to the pins delivers new data about
+0.35 ns after its clock. The core clock tree therefore drives the 14 macro
+clock pins on a branch of their own about 0.5 ns earlier than the
+flip-flops. This adds 0.5 ns to every read path and to every hold check at a
+macro input, and costs 0.5 ns on the register-to-macro paths, which hold no
+logic. Hold repair adds delay cells for the remaining 0.2 to 0.3 ns.
+
+A small tree serves hclk in the west of the center band, next to the
+register file. The two clocks are crossed only through the handshakes of the
+register file, whose synchronizers and held data are bounded by
+set_max_delay with the hold check removed.
+
+``icic`` is flat, with no hardened block inside it, so timing across a
+hierarchy does not apply.
+

@@ -48,19 +48,6 @@ module icic_cancel #(
   localparam int W = WINDOW_HALF_WIDTH;
   localparam int TAPS = 8 * W + 1;
   localparam int CENTRE = 4 * W;
-  localparam int SPLIT = (W + 1) / 2;
-
-  // Leakage weight q_m = round(2^17 / (12 pi m))
-  function automatic logic signed [12:0] weight(input int m);
-    case (m)
-      1: weight = 13'sd3477;
-      2: weight = 13'sd1738;
-      3: weight = 13'sd1159;
-      4: weight = 13'sd869;
-      5: weight = 13'sd695;
-      default: weight = 13'sd579;
-    endcase
-  endfunction
 
   typedef enum logic [1:0] {
     FETCH_IDLE,
@@ -314,6 +301,24 @@ module icic_cancel #(
   end
 
   // Multiply, z = c6 Y
+  // The products are written as Baugh-Wooley rows, because the synthesized
+  // signed multiplier would extend both operands to the full product width.
+  function automatic logic signed [24:0] multiply(input logic [12:0] left, input logic [11:0] right);
+    logic [24:0] sum;
+    logic [12:0] row;
+    sum = 25'((1 << 12) + (1 << 11) - (1 << 24));
+    for (int j = 0; j < 12; j++) begin
+      row = left & {13{right[j]}};
+      if (j == 11) begin
+        row[11:0] = ~row[11:0];
+      end else begin
+        row[12] = ~row[12];
+      end
+      sum = sum + (25'(row) << j);
+    end
+    return sum;
+  endfunction
+
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
 
@@ -347,10 +352,10 @@ module icic_cancel #(
     product_last <= interp_last;
     product_frame <= interp_frame;
     product_y <= interp_y;
-    product_rr <= c6_re * y_re;
-    product_ii <= c6_im * y_im;
-    product_ri <= c6_re * y_im;
-    product_ir <= c6_im * y_re;
+    product_rr <= multiply(c6_re, y_re);
+    product_ii <= multiply(c6_im, y_im);
+    product_ri <= multiply(c6_re, y_im);
+    product_ir <= multiply(c6_im, y_re);
   end
 
   // Round, zhat = (z + 64) >> 7
@@ -459,27 +464,111 @@ module icic_cancel #(
     tap_pair_im <= pair_im;
   end
 
-  // Sum the weighted pairs in two halves
-  // The output is (Y 2^19 + S' + rounding) >> 19 with S' = -Im S for the real
-  // part and Re S for the imaginary part. For the real part the rounding
-  // constant is 2^18 - 1, because floor of a negated sum rounds the other way.
-  logic signed [35:0] first_re;
-  logic signed [35:0] first_im;
-  logic signed [35:0] second_re;
-  logic signed [35:0] second_im;
+  // Weight the pairs, carry-save
+  // Each pair enters as an unsigned row, pair + 2^19, and each weight as its
+  // signed digits, so that no row needs sign extension. A negative digit adds
+  // the inverted pair, and one constant row takes every offset. All rows are
+  // reduced to a sum and a carry row by a tree of full adders, and the carry
+  // propagates only in the next stage, because a complete sum here missed the
+  // period after placement.
+  localparam int WEIGHT_DIGITS [6][6] = '{
+    '{4096, -512, -128, 16, 4, 1},
+    '{2048, -256, -64, 8, 2, 0},
+    '{1024, 128, 8, -1, 0, 0},
+    '{1024, -128, -32, 4, 1, 0},
+    '{1024, -256, -64, -8, -1, 0},
+    '{512, 64, 4, -1, 0, 0}};
+
+  function automatic int count_rows();
+    int total;
+    total = 1;
+    for (int m = 1; m <= W; m++) begin
+      for (int i = 0; i < 6; i++) begin
+        total += int'(WEIGHT_DIGITS[m - 1][i] != 0);
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic logic [35:0] weight_offset();
+    logic [35:0] total;
+    int digit;
+    total = '0;
+    for (int m = 1; m <= W; m++) begin
+      for (int i = 0; i < 6; i++) begin
+        digit = WEIGHT_DIGITS[m - 1][i];
+        total = total - (36'(digit) << 19);
+        if (digit < 0) begin
+          total = total - 36'(-digit) * 36'(20'hFFFFF);
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  localparam int ROWS = count_rows();
+
+  function automatic logic [1:0][35:0] carry_save(input logic [ROWS-1:0][35:0] rows);
+    logic [35:0] row [ROWS];
+    logic [35:0] a;
+    logic [35:0] b;
+    logic [35:0] c;
+    int size;
+    int kept;
+    for (int i = 0; i < ROWS; i++) begin
+      row[i] = rows[i];
+    end
+    size = ROWS;
+    while (size > 2) begin
+      kept = 0;
+      for (int i = 0; i + 2 < size; i += 3) begin
+        a = row[i];
+        b = row[i + 1];
+        c = row[i + 2];
+        row[kept] = a ^ b ^ c;
+        row[kept + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        kept += 2;
+      end
+      for (int i = size - size % 3; i < size; i++) begin
+        row[kept] = row[i];
+        kept += 1;
+      end
+      size = kept;
+    end
+    return {row[1], row[0]};
+  endfunction
+
+  logic [ROWS-1:0][35:0] rows_re;
+  logic [ROWS-1:0][35:0] rows_im;
 
   always_comb begin
-    first_re = (36'(signed'(tap_y[23:12])) <<< 19) + 36'sd262143;
-    first_im = (36'(signed'(tap_y[11:0])) <<< 19) + 36'sd262144;
-    second_re = 36'sd0;
-    second_im = 36'sd0;
+    int next;
+    int digit;
+    logic [19:0] unsigned_re;
+    logic [19:0] unsigned_im;
+    logic [19:0] inverted_re;
+    logic [19:0] inverted_im;
+    rows_re = '0;
+    rows_im = '0;
+    rows_re[0] = weight_offset();
+    rows_im[0] = weight_offset();
+    next = 1;
     for (int m = 1; m <= W; m++) begin
-      if (m <= SPLIT) begin
-        first_re = first_re + 36'(signed'(tap_pair_re[m])) * 36'(weight(m));
-        first_im = first_im + 36'(signed'(tap_pair_im[m])) * 36'(weight(m));
-      end else begin
-        second_re = second_re + 36'(signed'(tap_pair_re[m])) * 36'(weight(m));
-        second_im = second_im + 36'(signed'(tap_pair_im[m])) * 36'(weight(m));
+      unsigned_re = tap_pair_re[m] ^ 20'h80000;
+      unsigned_im = tap_pair_im[m] ^ 20'h80000;
+      inverted_re = ~unsigned_re;
+      inverted_im = ~unsigned_im;
+      for (int i = 0; i < 6; i++) begin
+        digit = WEIGHT_DIGITS[m - 1][i];
+        if (digit > 0) begin
+          rows_re[next] = 36'(unsigned_re) * 36'(digit);
+          rows_im[next] = 36'(unsigned_im) * 36'(digit);
+          next += 1;
+        end else if (digit < 0) begin
+          rows_re[next] = 36'(inverted_re) * 36'(-digit);
+          rows_im[next] = 36'(inverted_im) * 36'(-digit);
+          next += 1;
+        end
       end
     end
   end
@@ -489,10 +578,9 @@ module icic_cancel #(
   logic [1:0]         sum_branch;
   logic               sum_first;
   logic               sum_frame;
-  logic signed [35:0] sum_first_re;
-  logic signed [35:0] sum_first_im;
-  logic signed [35:0] sum_second_re;
-  logic signed [35:0] sum_second_im;
+  logic [23:0]        sum_y;
+  logic [1:0][35:0]   partial_re;
+  logic [1:0][35:0]   partial_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -507,18 +595,33 @@ module icic_cancel #(
     sum_branch <= tap_branch;
     sum_first <= tap_first;
     sum_frame <= tap_frame;
-    sum_first_re <= first_re;
-    sum_first_im <= first_im;
-    sum_second_re <= second_re;
-    sum_second_im <= second_im;
+    sum_y <= tap_y;
+    partial_re <= carry_save(rows_re);
+    partial_im <= carry_save(rows_im);
   end
 
-  // Add the halves, shift and saturate to 12 bits
+  // Add Y and the rounding, shift and saturate to 12 bits
+  // The output is (Y 2^19 + S' + rounding) >> 19 with S' = -Im S for the real
+  // part and Re S for the imaginary part. For the real part the rounding
+  // constant is 2^18 - 1, because floor of a negated sum rounds the other way.
+  // Y enters as Y + 2^11, and the constant takes the offset back.
+  logic [35:0]        level_re;
+  logic [35:0]        level_im;
+  logic [35:0]        carry_re;
+  logic [35:0]        carry_im;
+  logic [35:0]        y_row_re;
+  logic [35:0]        y_row_im;
   logic signed [16:0] out_re;
   logic signed [16:0] out_im;
 
-  assign out_re = 17'((sum_first_re + sum_second_re) >>> 19);
-  assign out_im = 17'((sum_first_im + sum_second_im) >>> 19);
+  assign y_row_re = 36'(sum_y[23:12] ^ 12'h800) << 19;
+  assign y_row_im = 36'(sum_y[11:0] ^ 12'h800) << 19;
+  assign level_re = partial_re[0] ^ partial_re[1] ^ y_row_re;
+  assign level_im = partial_im[0] ^ partial_im[1] ^ y_row_im;
+  assign carry_re = ((partial_re[0] & partial_re[1]) | (partial_re[0] & y_row_re) | (partial_re[1] & y_row_re)) << 1;
+  assign carry_im = ((partial_im[0] & partial_im[1]) | (partial_im[0] & y_row_im) | (partial_im[1] & y_row_im)) << 1;
+  assign out_re = 17'((level_re + carry_re + 36'd262143 - (36'd1 << 30)) >> 19);
+  assign out_im = 17'((level_im + carry_im + 36'd262144 - (36'd1 << 30)) >> 19);
 
   function automatic logic [11:0] saturate(input logic signed [16:0] value);
     if (value > 17'sd2047) begin

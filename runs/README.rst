@@ -11,6 +11,8 @@ first RTL, 8.51 ns              detailed place    -6.348      -1062.73      -0.2
 first RTL, 8.196 ns             detailed place    -6.662      -1342.98      -0.235        not run   n/a    2,876,394
 timing-driven, 8.51 ns          setup repair      -2.443      -42.03        -0.248        not run   n/a    2,872,144
 timing-driven, 8.196 ns         setup repair      -2.757      -51.60        -0.248        not run   n/a    2,872,144
+neighbor sum split, 8.51 ns     setup repair      +0.347      0.00          -0.257        not run   n/a    2,832,299
+neighbor sum split, 8.196 ns    setup repair      +0.033      0.00          -0.257        not run   n/a    2,832,299
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -25,3 +27,4 @@ Records
 - Power grid: Metal5 straps over the logic
 - Scan chains and synchronizers
 - Timing-driven placement and setup repair
+- Canceller neighbor sum in carry-save form
