@@ -525,6 +525,26 @@ to ``tdi_out`` through exactly two register stages on core_clk. The first
 stage is placed at the north edge and the second at the south edge. Neither
 has a reset, so the bus keeps working through a core reset.
 
+Cancellation performance
+------------------------
+
+The reference model's tests measure the gain on a channel that changes
+linearly within the symbol (ISDB-T mode 1, c = 0.2 per FFT window, no
+smoothing, high SNR). With W = 4 the MER rises from 26.7 to 35.3 dB at GI
+1/32 and from 27.9 to 36.6 dB at GI 1/4, against 8.7 dB expected from the
+leakage left outside the window. The same GI 1/4 signal normalized without
+the 1 + GI factor gains only 7.2 dB. With W = 3 the gain is 7.6 dB.
+
+On the fading channels of the test vectors the gain is lower, 0.9 to 4.5 dB,
+because the three-symbol line and the smoother lag a fast channel and
+because P2 symbols and the first symbols of a frame use the previous frame's
+coefficients. Note that the sign change of the DVB-T2 frame PN sequence is
+taken from carrier 0 alone. A deep fade or a turn of more than 90 degrees at
+carrier 0 between two stored symbols inverts the pilots of that branch until
+its history is cleared, which costs 9 dB on two symbols of one branch in the
+vector case ``config_change``. A sign taken over several pilots common to all
+symbols would be more robust.
+
 Units
 -----
 
