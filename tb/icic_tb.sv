@@ -58,8 +58,9 @@ module icic_tb;
   // Clocks and resets
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  bit   hclk_held = 1'b0;
   real  core_period = 8.51;
   real  hclk_period = 16.667;
 
@@ -94,7 +95,7 @@ module icic_tb;
   logic        hresp;
 
   // Test ports
-  logic       test_mode = 1'b0;
+  logic       test_mode = 1'b1;
   logic       scan_enable = 1'b0;
   logic [7:0] scan_in = 8'h00;
   logic [7:0] scan_out;
@@ -256,8 +257,22 @@ module icic_tb;
     #3.137;
     forever begin
       #(hclk_period / 2.0);
-      hclk = ~hclk;
+      if (!hclk_held)
+        hclk = ~hclk;
     end
+  end
+
+  // Assert both resets before the first clock edge
+  // A simulator applies an asynchronous reset only on its falling edge, so both
+  // resets start high and fall at 0.1 ns. test_mode stays high until 0.2 ns, so
+  // that the core reset bypasses its synchronizer and falls inside the core too,
+  // even where the synchronizer starts at zero.
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
   end
 
   // Report and count errors
@@ -820,19 +835,24 @@ module icic_tb;
     judge_hclk = 1'b1;
     reset_tail = 4;
     if (shortest) begin
-      note("both resets at their minimum length from power-up");
-      fork
-        begin
-          repeat (4) @(posedge core_clk);
-          #1;
-          core_rst_n = 1'b1;
-        end
-        begin
-          repeat (2) @(posedge hclk);
-          #1;
-          hresetn = 1'b1;
-        end
-      join
+      // Start hclk only after the core has left reset. The register file must
+      // then hold back every transfer until hresetn ends, whatever its
+      // flip-flops held at power-up.
+      note("both resets at their minimum length from power-up, hclk starting after the core reset");
+      repeat (4) @(posedge core_clk);
+      #1;
+      core_rst_n = 1'b1;
+      repeat (16) @(posedge core_clk);
+      hclk_held = 1'b0;
+      repeat (2) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+
+      // Check for the state of a long reset
+      wait_core_configured();
+      ahb_expect(STATUS_ADDRESS, 32'h1 << CORE_CONFIGURED, "STATUS after both resets from power-up");
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        error($sformatf("mbist_done %b, mbist_fail %b after both resets from power-up", mbist_done, mbist_fail));
     end else begin
       fork
         begin
@@ -1313,6 +1333,46 @@ module icic_tb;
     note($sformatf("%s: probe %0d passed through unchanged", what, plan_symbol[entry]));
   endtask
 
+  // Core reset through the synchronizer bypass of test_mode, with traffic stopped
+  task automatic test_mode_reset();
+    longint start;
+    note("test_mode high, scan_enable low: core_rst_n alone resets the core");
+    @(negedge core_clk);
+    expect_inputs_ready("in functional mode before test_mode");
+    @(posedge core_clk);
+    #1;
+    test_mode = 1'b1;
+    repeat (8) @(negedge core_clk);
+    expect_inputs_ready("in test_mode with core_rst_n high");
+
+    // Check ready low during the reset, then back once the configuration is sent again
+    core_reset_pulse(4);
+    start = cycle;
+    @(negedge core_clk);
+    while (!(in_ready[0] && in_ready[1] && in_ready[2] && in_ready[3])) begin
+      @(negedge core_clk);
+      if (cycle - start > 400) begin
+        error("carrier ready does not return after a core reset in test_mode");
+        break;
+      end
+    end
+    note($sformatf("carrier ready back %0d cycles after the core reset in test_mode", cycle - start));
+    repeat (8) @(negedge core_clk);
+    expect_inputs_ready("in test_mode after the core reset");
+
+    @(posedge core_clk);
+    #1;
+    test_mode = 1'b0;
+    repeat (8) @(posedge core_clk);
+    probe("back in functional mode after test_mode");
+  endtask
+
+  function automatic void expect_inputs_ready(string when);
+    for (int b = 0; b < BRANCHES; b++)
+      if (in_ready[b] !== 1'b1)
+        error($sformatf("carrier_in%0d_ready is low %s, with the core configured and no carrier offered", b, when));
+  endfunction
+
   // Reset in each cycle of a configuration transfer
   task automatic sweep_point(int kind, int offset);
     logic [31:0] held;
@@ -1370,6 +1430,8 @@ module icic_tb;
     join
     configure(32'h0, DVBT2_1K);
     probe("core reset from a random state");
+
+    test_mode_reset();
 
     note("core reset in each cycle of a configuration transfer");
     for (int offset = 0; offset < 18; offset++)
@@ -1455,6 +1517,7 @@ module icic_tb;
       first_taken_cycle[e] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
+    hclk_held = test_name == "resets";
     void'($value$plusargs("case=%s", case_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
