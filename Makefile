@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place timing early check-floorplan check-floorplan-fault picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -73,6 +73,29 @@ check-floorplan-fault: $(BUILD)/4_place.odb
 	grep '^FAIL  .* synchronizer stages followed' $(LOGS)/check_floorplan_sync.log
 	@echo "check-floorplan-fault: the check failed on the chain that ends on a synchronizer stage, as it must"
 
+# Flow checks, each on a fault planted in a copy of the placed database
+# Arguments: fault, check procedure, expected lines, constraints file.
+define flow_fault
+	@echo "check-flow-faults: planting $(1)"
+	@rm -f $(BUILD)/fault/4_place_$(1).odb $(BUILD)/fault/$(1).sdc
+	@start=$$(date +%s); \
+	$(OPENROAD) scripts/fault_$(1).tcl > $(LOGS)/fault_$(1).log 2>&1; \
+	if CHECK=$(2) CHECK_DB=$(BUILD)/fault/4_place_$(1).odb CHECK_SDC=$(4) \
+	  $(OPENROAD) scripts/run_flow_check.tcl > $(LOGS)/check_$(1).log 2>&1; then \
+	  echo "check-flow-faults: $(2) passed $(1)"; exit 1; \
+	fi; \
+	grep -E '$(3)' $(LOGS)/check_$(1).log || { echo "check-flow-faults: $(2) failed on $(1) without the expected lines"; exit 1; }; \
+	echo "check-flow-faults: $(2) failed on $(1), as it must, in $$(( $$(date +%s) - start )) s"
+endef
+
+check-flow-faults: $(BUILD)/4_place.odb
+	@mkdir -p $(LOGS) $(BUILD)/fault
+	$(call flow_fault,unmatched_constraint,read_constraints,STA-0366. port .carrier_in4_valid. not found|gave 1 STA warnings,$(BUILD)/fault/unmatched_constraint.sdc)
+	$(call flow_fault,unconstrained_output,check_constrained,carrier_out0_valid .output. +INF|check: 1 outputs have no required time,$(BUILD)/fault/unconstrained_output.sdc)
+	$(call flow_fault,overlapping_macros,check_macros,u_coef_ram_b[01].u_macro overlaps .*u_coef_ram_b[01].u_macro|1 illegal macro placements,constraints/func.sdc)
+	$(call flow_fault,unconnected_macro_ground,check_supplies,PSM-0039. Unconnected instance .*u_coef_ram_b0.u_macro/VSS|VSS is not fully connected,constraints/func.sdc)
+	$(call flow_fault,disconnected_supply_pin,check_supplies,u_pilot_ram_b3_k1.u_macro/VSS! is not on VSS|1 supply pins unconnected,constraints/func.sdc)
+
 # Placement picture for the documents
 # The picture is drawn without a display, by Qt's offscreen platform.
 picture: $(BUILD)/4_place.odb scripts/place_picture.tcl
@@ -80,7 +103,7 @@ picture: $(BUILD)/4_place.odb scripts/place_picture.tcl
 
 # Continuous integration: flow through placement, then the checks
 ci-flow: place
-	$(MAKE) --no-print-directory timing check-floorplan check-floorplan-fault early
+	$(MAKE) --no-print-directory timing check-floorplan check-floorplan-fault check-flow-faults early
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/synth.v $(BUILD)/reports $(BUILD)/logs $(BUILD)/fault

@@ -51,7 +51,24 @@ proc check_constrained {} {
 }
 
 # Both supplies connected
+# check_power_grid sees only the pins that are on the net, so every power and
+# ground pin is first checked to be on VDD or VSS.
 proc check_supplies {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on $want"
+      }
+    }
+  }
+  foreach fault [lrange $faults 0 9] { puts "check: $fault" }
+  if {[llength $faults]} { error "check: [llength $faults] supply pins unconnected" }
+
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { error "check: $net is not fully connected: $message" }
   }

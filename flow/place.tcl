@@ -28,4 +28,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 detailed_placement
 check_placement
 report_design_area
+
+# Tie the supply pins of the new cells
+global_connect
 write_db $build_dir/4_2_resized.odb

@@ -1,5 +1,6 @@
 # icic setup repair after placement
 source flow/setup.tcl
+source flow/checks.tcl
 load_stage 4_2_resized
 set_layer_parasitics
 read_constraints $repair_period
@@ -25,4 +26,8 @@ check_placement
 estimate_parasitics -placement
 report_setup after
 report_design_area
+
+# Tie the supply pins of the new cells and check both supplies
+global_connect
+check_supplies
 write_db $build_dir/4_place.odb

@@ -28,3 +28,4 @@ Records
 - Scan chains and synchronizers
 - Timing-driven placement and setup repair
 - Canceller neighbor sum in carry-save form
+- Flow checks on planted faults
