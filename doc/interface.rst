@@ -155,6 +155,8 @@ Where requests meet
                                                         free
    core reset during a transfer                         the transfer is repeated after the reset
    hresetn during a transfer                            the reset values are sent after the reset
+   write to CTRL or CONFIG before the transfer of the   one transfer, with the written values, which
+   reset values has started                             take the place of the reset values
    ===================================================  ==============================================
 
 Self-test ports

@@ -18,7 +18,7 @@ datapath in the center band and the crossing bus over the west gap.
 
 ## Targets and results
 
-Figures from commit 9319675 unless a row says otherwise. Timing is from the
+Figures from commit 26956f9 unless a row says otherwise. Timing is from the
 placed database with ideal clocks, at the slow corner (1.08 V, 125 C) with 5%
 OCV derates and the specified uncertainties, scan flip-flops and clock gates
 in; hold is at the fast corner.
@@ -33,8 +33,9 @@ in; hold is at the fast corner.
 | window half-width | 3 to 6, nearest the planned size | 3 | runs: window sweep |
 | starting utilization | 53% | 53.1% | floorplan of the same run |
 | outline | about 1.6:1, long edges north and south | core 2,880.96 x 1,799.28 um (1.60:1) | floorplan of the same run |
-| bench, coverage, mutants | bench passes, 90% lines and branches, mutant bars | 12 of 12 runs pass, 99.3% lines, 98.6% branches, mutant bars met | `signoff run --only lock,design,bench,coverage,mutants` |
+| bench, coverage, mutants | bench passes, 90% lines and branches, mutant bars | 12 of 12 runs pass, 99.5% lines, 99.4% branches, 93.3% of mutants caught (95% in control logic) | `signoff run --only lock,design,bench,coverage,mutants` |
 | constraints | every mode, budgets from the mean clock arrival | lock, sdc, constrained and exceptions pass | `signoff run --early` on the placed database |
+| flow checks | fail on an unconstrained endpoint, an unmatched constraint, an illegal macro, an unconnected supply | each seen to fail on a planted fault | `make check-flow-faults` (runs: flow checks) |
 | clock tree, routing, GDS, DRC, LVS, power, IR drop | sign-off in every mode and corner | not run yet | |
 
 ## Closed and open
@@ -64,10 +65,18 @@ Open:
   the next frame (model case `config_change`, branch 0, symbol 6).
 - ISDB-T pilot signs use one reference sequence across the band. The
   per-segment starting states of ARIB STD-B31 have not been compared with it.
-- Five mutants survive within the passing mutant bars: the stuck
-  `queue_push` of the delay line, the lost resets of `config_request` and of
-  one configuration synchronizer stage, the test_mode branch of the core reset
-  synchronizer, and one condition of the input stage's alignment logic.
+- Three mutants survive within the passing mutant bars, and no test from the
+  ports reaches them within the specification: the stuck `queue_push` of the
+  delay line (a whole symbol never enters behind an unfinished one), the lost
+  reset of the first stage of one configuration synchronizer (it settles
+  before the minimum hresetn ends), and one condition of the input stage's
+  P2 logic (its value only matters where the phase is unknown). The
+  interface now states that a write made before the reset values have been
+  sent takes their place; the synchronizer mutant changes exactly that case,
+  and the testbench has no run for it yet.
+- The SRAM wrappers' BIST_EN assertion samples `$past(bist_en)` at the first
+  clock edge, so an RTL simulation from a random start can fire it before
+  reset. Gate simulation, which drops assertions, is not affected.
 
 ## Building and testing
 
