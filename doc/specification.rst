@@ -607,7 +607,7 @@ standard cells with their scan flip-flops and the 14 macros:
    core at 53%                                 5.184
    ==========================================  ============
 
-At a ratio of 1.6:1 this gives a core of about 2,881 x 1,799 um. The width
+At a ratio of 1.6:1 this gives a core of about 2,878 x 1,796 um. The width
 holds three 512x64 macros and two gaps of 200 um with a margin at each edge,
 and the height holds four macro rows (765 um), two channels of about 73 um
 and a center band of about 890 um.

@@ -39,6 +39,6 @@ for bit: the testbench passes all twelve runs and the workload still takes
 
 Setup is met at both periods after placement with ideal clocks. The hold
 misses, all at SRAM data inputs, are left for the macro clock branch and the
-hold repair after the clock tree. Synthesis gave 36,869 logic cells and 7,924
+hold repair after the clock tree. Synthesis gave 36,236 logic cells and 7,922
 flip-flops, and utilization is 53.1% at the first placement and 55% after
 the repair.
