@@ -54,7 +54,7 @@ Open:
   every mode have not been made yet, so the block is not signed off. Hold
   fails by 0.257 ns at the SRAM data inputs until the early macro clock
   branch and hold repair exist.
-- The logic is 36,236 cells, about 15% above the planned 32,000 even at the
+- The logic is 36,236 cells, about 13% above the planned 32,000 even at the
   smallest window. The self-test controller keeps its own capture registers
   at the 14 macro outputs (about 1,700 cells), which repeat those of the
   stores.
