@@ -300,13 +300,52 @@ module icic_cancel #(
     c6_im <= sum_im;
   end
 
+  // Reduce rows to a sum and a carry row
+  // A tree of full adders takes three rows to two until two are left, and the
+  // carry propagates in the next stage.
+  localparam int TREE_ROWS = 32;
+
+  function automatic logic [1:0][35:0] carry_save(input logic [TREE_ROWS-1:0][35:0] rows, input int count);
+    logic [35:0] row [TREE_ROWS];
+    logic [35:0] a;
+    logic [35:0] b;
+    logic [35:0] c;
+    int size;
+    int kept;
+    for (int i = 0; i < TREE_ROWS; i++) begin
+      row[i] = rows[i];
+    end
+    size = count;
+    while (size > 2) begin
+      kept = 0;
+      for (int i = 0; i + 2 < size; i += 3) begin
+        a = row[i];
+        b = row[i + 1];
+        c = row[i + 2];
+        row[kept] = a ^ b ^ c;
+        row[kept + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        kept += 2;
+      end
+      for (int i = size - size % 3; i < size; i++) begin
+        row[kept] = row[i];
+        kept += 1;
+      end
+      size = kept;
+    end
+    return {row[1], row[0]};
+  endfunction
+
   // Multiply, z = c6 Y
-  // The products are written as Baugh-Wooley rows, because the synthesized
+  // Each product is written as Baugh-Wooley rows, because the synthesized
   // signed multiplier would extend both operands to the full product width.
-  function automatic logic signed [24:0] multiply(input logic [12:0] left, input logic [11:0] right);
-    logic [24:0] sum;
+  // The rows of one product sum to the product plus 2^24 - 2^12 - 2^11, and a
+  // subtracted product enters as its 12 inverted rows, whose missing ones the
+  // constant row adds back. Both parts leave this stage in carry-save form.
+  localparam int PRODUCT_ROWS = 25;
+  localparam logic [25:0] PRODUCT_OFFSET = 26'((1 << 12) + (1 << 11) - (1 << 24));
+
+  function automatic logic [11:0][25:0] product_rows(input logic [12:0] left, input logic [11:0] right);
     logic [12:0] row;
-    sum = 25'((1 << 12) + (1 << 11) - (1 << 24));
     for (int j = 0; j < 12; j++) begin
       row = left & {13{right[j]}};
       if (j == 11) begin
@@ -314,9 +353,8 @@ module icic_cancel #(
       end else begin
         row[12] = ~row[12];
       end
-      sum = sum + (25'(row) << j);
+      product_rows[j] = 26'(row) << j;
     end
-    return sum;
   endfunction
 
   logic signed [11:0] y_re;
@@ -332,10 +370,36 @@ module icic_cancel #(
   logic               product_last;
   logic               product_frame;
   logic [23:0]        product_y;
-  logic signed [24:0] product_rr;
-  logic signed [24:0] product_ii;
-  logic signed [24:0] product_ri;
-  logic signed [24:0] product_ir;
+  logic [1:0][25:0]   product_re;
+  logic [1:0][25:0]   product_im;
+  logic [TREE_ROWS-1:0][35:0] z_rows_re;
+  logic [TREE_ROWS-1:0][35:0] z_rows_im;
+  logic [1:0][35:0]   z_save_re;
+  logic [1:0][35:0]   z_save_im;
+
+  always_comb begin
+    logic [11:0][25:0] real_real;
+    logic [11:0][25:0] imag_imag;
+    logic [11:0][25:0] real_imag;
+    logic [11:0][25:0] imag_real;
+    real_real = product_rows(c6_re, y_re);
+    imag_imag = product_rows(c6_im, y_im);
+    real_imag = product_rows(c6_re, y_im);
+    imag_real = product_rows(c6_im, y_re);
+    z_rows_re = '0;
+    z_rows_im = '0;
+    for (int j = 0; j < 12; j++) begin
+      z_rows_re[j] = 36'(real_real[j]);
+      z_rows_re[j + 12] = 36'(~imag_imag[j]);
+      z_rows_im[j] = 36'(real_imag[j]);
+      z_rows_im[j + 12] = 36'(imag_real[j]);
+    end
+    z_rows_re[24] = 36'(26'd64 + 26'd12);
+    z_rows_im[24] = 36'(26'(2 * PRODUCT_OFFSET + 26'd64));
+  end
+
+  assign z_save_re = carry_save(z_rows_re, PRODUCT_ROWS);
+  assign z_save_im = carry_save(z_rows_im, PRODUCT_ROWS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,18 +416,16 @@ module icic_cancel #(
     product_last <= interp_last;
     product_frame <= interp_frame;
     product_y <= interp_y;
-    product_rr <= multiply(c6_re, y_re);
-    product_ii <= multiply(c6_im, y_im);
-    product_ri <= multiply(c6_re, y_im);
-    product_ir <= multiply(c6_im, y_re);
+    product_re <= {z_save_re[1][25:0], z_save_re[0][25:0]};
+    product_im <= {z_save_im[1][25:0], z_save_im[0][25:0]};
   end
 
   // Round, zhat = (z + 64) >> 7
   logic signed [18:0] zhat_re;
   logic signed [18:0] zhat_im;
 
-  assign zhat_re = 19'((26'(product_rr) - 26'(product_ii) + 26'sd64) >>> 7);
-  assign zhat_im = 19'((26'(product_ri) + 26'(product_ir) + 26'sd64) >>> 7);
+  assign zhat_re = 19'((product_re[0] + product_re[1]) >> 7);
+  assign zhat_im = 19'((product_im[0] + product_im[1]) >> 7);
 
   // Neighbor window, newest carrier in entry 0
   // The four branches interleave, so the neighbors of a carrier sit four
@@ -464,39 +526,47 @@ module icic_cancel #(
     tap_pair_im <= pair_im;
   end
 
-  // Weight the pairs, carry-save
-  // Each pair enters as an unsigned row, pair + 2^19, and each weight as its
-  // signed digits, so that no row needs sign extension. A negative digit adds
-  // the inverted pair, and one constant row takes every offset. All rows are
-  // reduced to a sum and a carry row by a tree of full adders, and the carry
-  // propagates only in the next stage, because a complete sum here missed the
-  // period after placement.
-  localparam int WEIGHT_DIGITS [6][6] = '{
-    '{4096, -512, -128, 16, 4, 1},
-    '{2048, -256, -64, 8, 2, 0},
-    '{1024, 128, 8, -1, 0, 0},
-    '{1024, -128, -32, 4, 1, 0},
-    '{1024, -256, -64, -8, -1, 0},
-    '{512, 64, 4, -1, 0, 0}};
+  // Weight the pairs and add Y, carry-save
+  // The output is (Y 2^19 + S' + rounding) >> 19 with S' = -Im S for the real
+  // part and Re S for the imaginary part. For the real part the rounding
+  // constant is 2^18 - 1, because floor of a negated sum rounds the other way.
+  // Each pair enters as an unsigned row, pair + 2^19, Y as Y + 2^11, and each
+  // weight as its signed digits, so that no row needs sign extension. A
+  // negative digit adds the inverted pair, and one constant row takes every
+  // offset and the rounding. All rows are reduced to a sum and a carry row,
+  // and the carry propagates only in the next stage, because a complete sum
+  // here missed the period after placement.
+  function automatic int weight_digit(input int m, input int i);
+    int digits [6];
+    case (m)
+      1: digits = '{4096, -512, -128, 16, 4, 1};
+      2: digits = '{2048, -256, -64, 8, 2, 0};
+      3: digits = '{1024, 128, 8, -1, 0, 0};
+      4: digits = '{1024, -128, -32, 4, 1, 0};
+      5: digits = '{1024, -256, -64, -8, -1, 0};
+      default: digits = '{512, 64, 4, -1, 0, 0};
+    endcase
+    return i < 6 ? digits[i] : 0;
+  endfunction
 
   function automatic int count_rows();
     int total;
-    total = 1;
+    total = 2;
     for (int m = 1; m <= W; m++) begin
       for (int i = 0; i < 6; i++) begin
-        total += int'(WEIGHT_DIGITS[m - 1][i] != 0);
+        total += int'(weight_digit(m, i) != 0);
       end
     end
     return total;
   endfunction
 
-  function automatic logic [35:0] weight_offset();
+  function automatic logic [35:0] weight_offset(input logic [35:0] rounding);
     logic [35:0] total;
     int digit;
-    total = '0;
+    total = rounding - (36'd1 << 30);
     for (int m = 1; m <= W; m++) begin
       for (int i = 0; i < 6; i++) begin
-        digit = WEIGHT_DIGITS[m - 1][i];
+        digit = weight_digit(m, i);
         total = total - (36'(digit) << 19);
         if (digit < 0) begin
           total = total - 36'(-digit) * 36'(20'hFFFFF);
@@ -508,38 +578,8 @@ module icic_cancel #(
 
   localparam int ROWS = count_rows();
 
-  function automatic logic [1:0][35:0] carry_save(input logic [ROWS-1:0][35:0] rows);
-    logic [35:0] row [ROWS];
-    logic [35:0] a;
-    logic [35:0] b;
-    logic [35:0] c;
-    int size;
-    int kept;
-    for (int i = 0; i < ROWS; i++) begin
-      row[i] = rows[i];
-    end
-    size = ROWS;
-    while (size > 2) begin
-      kept = 0;
-      for (int i = 0; i + 2 < size; i += 3) begin
-        a = row[i];
-        b = row[i + 1];
-        c = row[i + 2];
-        row[kept] = a ^ b ^ c;
-        row[kept + 1] = ((a & b) | (a & c) | (b & c)) << 1;
-        kept += 2;
-      end
-      for (int i = size - size % 3; i < size; i++) begin
-        row[kept] = row[i];
-        kept += 1;
-      end
-      size = kept;
-    end
-    return {row[1], row[0]};
-  endfunction
-
-  logic [ROWS-1:0][35:0] rows_re;
-  logic [ROWS-1:0][35:0] rows_im;
+  logic [TREE_ROWS-1:0][35:0] rows_re;
+  logic [TREE_ROWS-1:0][35:0] rows_im;
 
   always_comb begin
     int next;
@@ -550,16 +590,18 @@ module icic_cancel #(
     logic [19:0] inverted_im;
     rows_re = '0;
     rows_im = '0;
-    rows_re[0] = weight_offset();
-    rows_im[0] = weight_offset();
-    next = 1;
+    rows_re[0] = weight_offset(36'd262143);
+    rows_im[0] = weight_offset(36'd262144);
+    rows_re[1] = 36'(tap_y[23:12] ^ 12'h800) << 19;
+    rows_im[1] = 36'(tap_y[11:0] ^ 12'h800) << 19;
+    next = 2;
     for (int m = 1; m <= W; m++) begin
       unsigned_re = tap_pair_re[m] ^ 20'h80000;
       unsigned_im = tap_pair_im[m] ^ 20'h80000;
       inverted_re = ~unsigned_re;
       inverted_im = ~unsigned_im;
       for (int i = 0; i < 6; i++) begin
-        digit = WEIGHT_DIGITS[m - 1][i];
+        digit = weight_digit(m, i);
         if (digit > 0) begin
           rows_re[next] = 36'(unsigned_re) * 36'(digit);
           rows_im[next] = 36'(unsigned_im) * 36'(digit);
@@ -578,7 +620,6 @@ module icic_cancel #(
   logic [1:0]         sum_branch;
   logic               sum_first;
   logic               sum_frame;
-  logic [23:0]        sum_y;
   logic [1:0][35:0]   partial_re;
   logic [1:0][35:0]   partial_im;
 
@@ -595,33 +636,16 @@ module icic_cancel #(
     sum_branch <= tap_branch;
     sum_first <= tap_first;
     sum_frame <= tap_frame;
-    sum_y <= tap_y;
-    partial_re <= carry_save(rows_re);
-    partial_im <= carry_save(rows_im);
+    partial_re <= carry_save(rows_re, ROWS);
+    partial_im <= carry_save(rows_im, ROWS);
   end
 
-  // Add Y and the rounding, shift and saturate to 12 bits
-  // The output is (Y 2^19 + S' + rounding) >> 19 with S' = -Im S for the real
-  // part and Re S for the imaginary part. For the real part the rounding
-  // constant is 2^18 - 1, because floor of a negated sum rounds the other way.
-  // Y enters as Y + 2^11, and the constant takes the offset back.
-  logic [35:0]        level_re;
-  logic [35:0]        level_im;
-  logic [35:0]        carry_re;
-  logic [35:0]        carry_im;
-  logic [35:0]        y_row_re;
-  logic [35:0]        y_row_im;
+  // Propagate the carry, shift and saturate to 12 bits
   logic signed [16:0] out_re;
   logic signed [16:0] out_im;
 
-  assign y_row_re = 36'(sum_y[23:12] ^ 12'h800) << 19;
-  assign y_row_im = 36'(sum_y[11:0] ^ 12'h800) << 19;
-  assign level_re = partial_re[0] ^ partial_re[1] ^ y_row_re;
-  assign level_im = partial_im[0] ^ partial_im[1] ^ y_row_im;
-  assign carry_re = ((partial_re[0] & partial_re[1]) | (partial_re[0] & y_row_re) | (partial_re[1] & y_row_re)) << 1;
-  assign carry_im = ((partial_im[0] & partial_im[1]) | (partial_im[0] & y_row_im) | (partial_im[1] & y_row_im)) << 1;
-  assign out_re = 17'((level_re + carry_re + 36'd262143 - (36'd1 << 30)) >> 19);
-  assign out_im = 17'((level_im + carry_im + 36'd262144 - (36'd1 << 30)) >> 19);
+  assign out_re = 17'((partial_re[0] + partial_re[1]) >> 19);
+  assign out_im = 17'((partial_im[0] + partial_im[1]) >> 19);
 
   function automatic logic [11:0] saturate(input logic signed [16:0] value);
     if (value > 17'sd2047) begin
@@ -633,12 +657,25 @@ module icic_cancel #(
     end
   endfunction
 
-  assign result_slot = sum_valid;
-  assign result_valid = sum_valid && sum_real;
-  assign result_branch = sum_branch;
-  assign result_data = {saturate(out_re), saturate(out_im)};
-  assign result_first = sum_first;
-  assign result_frame = sum_frame;
+  // Register the result
+  // The carry chain of the last sum leaves too little of the period for the
+  // fan-out into twelve output buffer entries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_slot <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_slot <= sum_valid && !flush;
+      result_valid <= sum_valid && sum_real && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_branch <= sum_branch;
+    result_data <= {saturate(out_re), saturate(out_im)};
+    result_first <= sum_first;
+    result_frame <= sum_frame;
+  end
 
   // Check the returned word against the request
   assert property (@(posedge clk)

@@ -55,9 +55,12 @@ module icic_delay (
 
   // Symbol queue
   // At most two symbols lie between the input and the canceller, because the
-  // line holds 258 carriers per branch and the shortest symbol has 853.
+  // line holds 258 carriers per branch and the shortest symbol has 853. Each
+  // entry keeps its last carrier index N - 1 and N - 13, from which on no
+  // grid point is left to fetch, so that the issue needs no subtraction.
   logic [1:0]       queue_valid;
-  logic [1:0][12:0] queue_carriers;
+  logic [1:0][12:0] queue_last;
+  logic [1:0][12:0] queue_tail;
   logic [1:0]       queue_cancel;
   logic [1:0]       queue_frame;
   logic [1:0][8:0]  queue_start;
@@ -102,13 +105,15 @@ module icic_delay (
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      queue_carriers[0] <= queue_carriers[1];
+      queue_last[0] <= queue_last[1];
+      queue_tail[0] <= queue_tail[1];
       queue_cancel[0] <= queue_cancel[1];
       queue_frame[0] <= queue_frame[1];
       queue_start[0] <= queue_start[1];
     end
     if (queue_push) begin
-      queue_carriers[queue_valid[0]] <= desc_num_carriers;
+      queue_last[queue_valid[0]] <= desc_num_carriers - 13'd1;
+      queue_tail[queue_valid[0]] <= desc_num_carriers - 13'd13;
       queue_cancel[queue_valid[0]] <= desc_cancel;
       queue_frame[queue_valid[0]] <= car_frame;
       queue_start[queue_valid[0]] <= write_position[0];
@@ -126,8 +131,8 @@ module icic_delay (
   assign round_available = read_position != issue_position
                            && (waiting >= 9'd256 || queue_complete[0]);
   assign round_first = issue_index == 13'd0;
-  assign round_last = issue_index == queue_carriers[0] - 13'd1;
-  assign round_tail = issue_index + 13'd13 > queue_carriers[0];
+  assign round_last = issue_index == queue_last[0];
+  assign round_tail = issue_index > queue_tail[0];
   assign round_frame = queue_frame[0];
   assign round_cancel = queue_cancel[0];
 

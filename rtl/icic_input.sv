@@ -175,30 +175,16 @@ module icic_input (
 
   assign pattern = cfg_standard == DVB_T2 ? cfg_pattern : 3'd0;
 
-  always_comb begin
-    reserved = 1'b0;
-    if (cfg_standard == DVB_T2) begin
-      case (cfg_fft_mode)
-        3'd0: carriers = 13'd853;
-        3'd1: carriers = 13'd1705;
-        3'd2: carriers = 13'd3409;
-        3'd3: carriers = 13'd6817;
-        default: begin
-          carriers = 13'd6913;
-          reserved = cfg_fft_mode != 3'd4;
-        end
-      endcase
-    end else begin
-      case (cfg_fft_mode)
-        3'd0: carriers = 13'd1405;
-        3'd1: carriers = 13'd2809;
-        default: begin
-          carriers = 13'd5617;
-          reserved = cfg_fft_mode != 3'd2;
-        end
-      endcase
-    end
-  end
+  // Look up N by standard and FFT mode
+  // A reserved code keeps the largest N of its standard for the flag check,
+  // and its symbols are never usable.
+  localparam logic [16*13-1:0] CARRIERS = {
+    13'd5617, 13'd5617, 13'd5617, 13'd5617, 13'd5617, 13'd5617, 13'd2809, 13'd1405,
+    13'd6913, 13'd6913, 13'd6913, 13'd6913, 13'd6817, 13'd3409, 13'd1705, 13'd853};
+  localparam logic [15:0] RESERVED = 16'b1111_1000_1110_0000;
+
+  assign carriers = CARRIERS[13 * {cfg_standard, cfg_fft_mode} +: 13];
+  assign reserved = RESERVED[{cfg_standard, cfg_fft_mode}];
 
   // Dx is 3 << spacing_shift, Dy - 1 is the phase mask
   always_comb begin
