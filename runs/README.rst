@@ -13,6 +13,8 @@ timing-driven, 8.51 ns          setup repair      -2.443      -42.03        -0.2
 timing-driven, 8.196 ns         setup repair      -2.757      -51.60        -0.248        not run   n/a    2,872,144
 neighbor sum split, 8.51 ns     setup repair      +0.347      0.00          -0.257        not run   n/a    2,832,299
 neighbor sum split, 8.196 ns    setup repair      +0.033      0.00          -0.257        not run   n/a    2,832,299
+CI, commit d44f3c7, 8.51 ns     setup repair      +0.410      0.00          -0.256        not run   n/a    2,830,172
+CI, commit d44f3c7, 8.196 ns    setup repair      +0.096      0.00          -0.256        not run   n/a    2,830,172
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,

@@ -18,7 +18,7 @@ datapath in the center band and the crossing bus over the west gap.
 
 ## Targets and results
 
-Figures from the CI flow run of commit 26956f9 in a clean clone, unless a row
+Figures from the CI run of commit d44f3c7 in a clean clone, unless a row
 says otherwise. Timing is from the
 placed database with ideal clocks, at the slow corner (1.08 V, 125 C) with 5%
 OCV derates and the specified uncertainties, scan flip-flops and clock gates
@@ -26,14 +26,14 @@ in; hold is at the fast corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base revision | 117.5 MHz (8.51 ns) | setup WNS +0.347 ns, TNS 0 | placement, `make ci-flow` (runs: neighbor sum split) |
-| core clock, after the ECO | 122 MHz (8.196 ns) | setup WNS +0.033 ns, TNS 0 | same run |
-| hold | 50 ps uncertainty, slow and fast | -0.257 ns at the fast corner, SRAM inputs, before the clock tree | same run |
+| core clock, base revision | 117.5 MHz (8.51 ns) | setup WNS +0.410 ns, TNS 0 | placement in `make ci-flow` (runs table, row "CI, commit d44f3c7") |
+| core clock, after the ECO | 122 MHz (8.196 ns) | setup WNS +0.096 ns, TNS 0 | same run |
+| hold | 50 ps uncertainty, slow and fast | -0.256 ns at the fast corner, SRAM inputs, before the clock tree | same run |
 | four-branch 8K symbol | under 28,000 cycles | 27,652 cycles | bench run `workload` |
-| size | about 32,000 cells, at most 64,000 | 36,236 logic cells, 7,922 flip-flops, 14 macros | synthesis of the same run |
+| size | about 32,000 cells, at most 64,000 | 36,245 logic cells, 7,940 flip-flops, 14 macros | synthesis of the same run |
 | window half-width | 3 to 6, nearest the planned size | 3 | runs: window sweep |
 | starting utilization | 53% | 53.1% at the floorplan, 53.6% at the first placement | floorplan of the same run |
-| outline | about 1.6:1, long edges north and south | core 2,877.60 x 1,795.50 um (1.60:1) | floorplan of the same run |
+| outline | about 1.6:1, long edges north and south | core 2,877.12 x 1,795.50 um (1.60:1) | floorplan of the same run |
 | bench, coverage, mutants | bench passes, 90% lines and branches, mutant bars | 12 of 12 runs pass, 99.5% lines, 99.4% branches, 93.3% of mutants caught (95% in control logic) | `signoff run --only lock,design,bench,coverage,mutants` |
 | constraints | every mode, budgets from the mean clock arrival | lock, sdc, constrained and exceptions pass | `signoff run --early` on the placed database |
 | flow checks | fail on an unconstrained endpoint, an unmatched constraint, an illegal macro, an unconnected supply | each seen to fail on a planted fault | `make check-flow-faults` (runs: flow checks) |
@@ -52,9 +52,9 @@ Open:
 
 - The clock tree, hold repair, routing, GDS and the whole sign-off run in
   every mode have not been made yet, so the block is not signed off. Hold
-  fails by 0.257 ns at the SRAM data inputs until the early macro clock
+  fails by 0.256 ns at the SRAM data inputs until the early macro clock
   branch and hold repair exist.
-- The logic is 36,236 cells, about 13% above the planned 32,000 even at the
+- The logic is 36,245 cells, about 13% above the planned 32,000 even at the
   smallest window. The self-test controller keeps its own capture registers
   at the 14 macro outputs (about 1,700 cells), which repeat those of the
   stores.
