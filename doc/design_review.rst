@@ -41,7 +41,7 @@ README.
      - serious
      - A second synchronizer on hresetn dropped a write in the first cycle after reset, and a core reset cleared the crossing bus.
      - hresetn is used directly and its removal is timed. The crossing-bus stages have no reset.
-     - Bench runs ``hreset`` (write and read in the first cycle after reset) and ``core_reset`` (bus words two cycles later through it).
+     - Bench runs ``hreset`` (write and read in the first cycle after reset, and the held values written back in the first two cycles after a later reset, with no restart) and ``core_reset`` (bus words two cycles later through it).
    * - DR-6
      - serious
      - At the band edges grid points read pilots that do not exist, the tail grid points were never released, and taps reached into the next symbol.

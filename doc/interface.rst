@@ -155,8 +155,10 @@ Where requests meet
                                                         free
    core reset during a transfer                         the transfer is repeated after the reset
    hresetn during a transfer                            the reset values are sent after the reset
-   write to CTRL or CONFIG before the transfer of the   one transfer, with the written values, which
-   reset values has started                             take the place of the reset values
+   write to CTRL or CONFIG with its address phase in    one transfer, with the written values, which
+   the first or second hclk cycle after hresetn rises,  take the place of the reset values
+   or later before the transfer of the reset values
+   has started
    ===================================================  ==============================================
 
 Self-test ports

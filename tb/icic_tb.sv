@@ -952,6 +952,9 @@ module icic_tb;
       end
       if (test_name == "flow_control" && s == 3)
         pause_sources(entry_of_symbol[2]);
+      // Pulse hresetn again in the symbol after the reset event
+      if (test_name == "hreset" && s >= 2 && symbol_event(s - 2) == EVENT_REGISTER_RESET)
+        register_reset_rewrite(entry_of_symbol[s - 1], symbol_ctrl(s - 1), symbol_config(s - 1));
       if (changed && kind != EVENT_REGISTER_RESET) begin
         previous = entry_of_symbol[s - 1];
         wait_sources_past(previous, plan_carriers[previous] - 200);
@@ -1206,6 +1209,23 @@ module icic_tb;
     expect_value("CONFIG written in the first cycle after hresetn", op_data[2], configuration);
     expect_value("CTRL written right after", op_data[3], ctrl);
     wait_core_configured();
+  endtask
+
+  // hresetn in mid-symbol, with the values the core holds written back in the first two cycles
+  // after. They take the place of the reset values, so the core sees no change and must not restart.
+  task automatic register_reset_rewrite(int entry, logic [31:0] ctrl, logic [31:0] configuration);
+    logic [31:0] status;
+    wait_sources_past(entry, plan_carriers[entry] / 2);
+    note($sformatf("hresetn in %s, CONFIG and CTRL written back in the two cycles after", entry_name(entry)));
+    register_reset_pulse(2);
+    ahb_op(0, 1'b1, CONFIG_ADDRESS, configuration);
+    ahb_op(1, 1'b1, CTRL_ADDRESS, ctrl);
+    ahb_sequence(2, 1'b1);
+    wait_core_configured();
+    ahb_read(STATUS_ADDRESS, status);
+    if (!status[PHASE_KNOWN])
+      error($sformatf("STATUS %08h after hresetn with the held values written back: PHASE_KNOWN is clear", status));
+    note("no restart expected, the next symbols are checked against the model");
   endtask
 
   task automatic wait_injection();
