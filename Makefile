@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts groute route final gds views clock-report signoff layout-picture timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -42,6 +42,65 @@ $(BUILD)/4_2_resized.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow
 
 $(BUILD)/4_place.odb: $(BUILD)/4_2_resized.odb flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/repair.log
+
+# Clock trees, macro clock branch and timing repair after the trees
+cts: $(BUILD)/5_3_cts_repair.odb
+
+$(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
+
+$(BUILD)/5_2_macro_clock.odb: $(BUILD)/5_1_cts.odb flow/macro_clock.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(OPENROAD) flow/macro_clock.tcl 2>&1 | tee $(LOGS)/macro_clock.log | grep -E '^(cts|check):'
+
+$(BUILD)/5_3_cts_repair.odb: $(BUILD)/5_2_macro_clock.odb flow/cts_repair.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/cts_repair.log | grep -E '^(repair|check):|Design area'
+
+# Global and detailed routing, fill and the final database
+groute: $(BUILD)/5_4_groute.odb
+route: $(BUILD)/6_1_route.odb
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/5_4_groute.odb: $(BUILD)/5_3_cts_repair.odb flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(OPENROAD) flow/groute.tcl > $(LOGS)/groute.log 2>&1
+	grep -E '^(groute|check):|GRT-0101|ANT-0002|overflow' $(LOGS)/groute.log | tail -20
+
+$(BUILD)/6_1_route.odb: $(BUILD)/5_4_groute.odb flow/route.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
+	grep -E 'DRT-0199|Number of violations|ANT-0002' $(LOGS)/route.log | tail -5
+
+$(BUILD)/6_final.odb: $(BUILD)/6_1_route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^check:'
+
+# GDS from the final DEF and the kit's layouts
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/stream_gds.log
+
+# Hand-off views: LEF, Liberty and SPEF per corner, netlist and SDC
+# Each corner is written in a session of its own.
+VIEW_CORNERS := slow typ fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/icic_$(corner).lib)
+
+$(BUILD)/views/icic_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
+	grep '^views:' $(LOGS)/views_$*.log
+
+# Clock skew and insertion delay at every corner, macros and port registers included
+CLOCK_STAGE ?= 6_final
+clock-report:
+	for corner in slow fast; do \
+	  CORNER=$$corner STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1; \
+	  grep -E '^clock_report:' $(LOGS)/clock_report_$$corner.log || exit 1; \
+	done
+
+# Full sign-off: every stage from a clean checkout to GDS and the views, then
+# the command and the project's own checks. A failing check does not stop the others.
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory clock-report layout-picture || status=1; \
+	exit $$status
 
 # Timing after placement at both core periods
 timing: $(BUILD)/4_place.odb
@@ -100,6 +159,9 @@ check-flow-faults: $(BUILD)/4_place.odb
 # The picture is drawn without a display, by Qt's offscreen platform.
 picture: $(BUILD)/4_place.odb scripts/place_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/place_picture.tcl 2>&1 | tee $(LOGS)/place_picture.log
+
+layout-picture: $(BUILD)/6_final.odb scripts/place_picture.tcl
+	STAGE=6_final PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/place_picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
 
 # Continuous integration: flow through placement, then the checks
 ci-flow: place

@@ -17,6 +17,9 @@ source flow/stitch.tcl
 check_constrained
 
 # Buffer the ports and repair slew, capacitance and fanout
+# The mode straps are freed first, because the repair leaves a net under case
+# analysis alone, and the scan enable would keep one driver for every flop.
+unset_case_analysis [get_ports {test_mode scan_enable mbist_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

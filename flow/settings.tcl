@@ -19,11 +19,14 @@ set fast_corner fast_1p32V_m40C
 set macro_fast_corner fast_1p32V_m55C
 set cell_libs(slow) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib
 set cell_libs(fast) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib
+set cell_libs(typ) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set macro_libs(slow) {}
 set macro_libs(fast) {}
+set macro_libs(typ) {}
 foreach master $macro_masters {
   lappend macro_libs(slow) $kit_dir/sg13g2_sram/lib/${master}_$slow_corner.lib
   lappend macro_libs(fast) $kit_dir/sg13g2_sram/lib/${master}_$macro_fast_corner.lib
+  lappend macro_libs(typ) $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
 # Synthesis
@@ -92,3 +95,28 @@ set pins_south {tdi_out*}
 # Scan chains: 0 to 6 on core_clk, 7 on hclk
 set core_chains 7
 set scan_cell_pattern sg13g2_sdf*
+
+# Clock trees
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set macro_clock_lead 0.5
+# Delay cells for the macro branch, with their rough slow-corner delay in ns
+set macro_delay_cells {{sg13g2_buf_2 0.12} {sg13g2_dlygate4sd1_1 0.35} {sg13g2_dlygate4sd3_1 0.75}}
+
+# Timing repair after the clock trees
+set hold_margin 0.05
+set hold_buffer_percent 20
+
+# Routing
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 15
+set route_iterations 64
+
+# Fill cells, without decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -27,3 +27,38 @@ sdc = ["constraints/scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { CORE_PERIOD = "8.51" }
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches eight chains by location after global placement"
+
+# AHB-Lite slave without wait states or errors
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register file answers every transfer in its data phase with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[7]", "hwdata[11]", "hwdata[15]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register access is a full word, so the byte address, the size, the SEQ/NONSEQ distinction and the unused register bits are not read"
+
+# Crossings between core_clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_valid_reg", "u_regs.config_ready_reg", "u_regs.config_request_reg", "u_regs.status_ready_reg", "u_regs.status_request_reg"]
+reason = "request and acknowledge of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_word[*]_reg", "u_regs.status_word[*]_reg"]
+reason = "held words, taken only after the synchronized request shows them stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.sync_first_reg", "u_reset_sync.sync_second_reg"]
+reason = "asserted asynchronously and released through the reset synchronizer"

@@ -1,0 +1,13 @@
+# icic fill and final database
+source flow/setup.tcl
+source flow/checks.tcl
+load_stage 6_1_route
+
+# Fill the empty sites, without decap cells
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supplies
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [list {*}$fill_cells] $build_dir/6_final.v

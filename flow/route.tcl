@@ -1,0 +1,15 @@
+# icic detailed routing
+source flow/setup.tcl
+source flow/checks.tcl
+load_stage 5_4_groute
+read_guides $build_dir/route.guide
+set_routing_layers -signal $route_layers -clock $route_layers
+
+# Route on the global guides
+file mkdir $build_dir/reports
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 -droute_end_iter $route_iterations -save_guide_updates -verbose 1
+write_db $build_dir/6_1_route.odb
+
+# Check antennas on the routed wires
+check_antennas
