@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place cts groute route final gds views clock-report signoff layout-picture timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts groute route final gds views clock-report signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -71,6 +71,9 @@ $(BUILD)/6_1_route.odb: $(BUILD)/5_4_groute.odb flow/route.tcl $(FLOW_COMMON)
 $(BUILD)/6_final.odb: $(BUILD)/6_1_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^check:'
 
+$(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/4_2_resized.odb ;
+
 # GDS from the final DEF and the kit's layouts
 gds: $(BUILD)/6_final.gds
 
@@ -99,8 +102,44 @@ clock-report:
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory clock-report layout-picture || status=1; \
+	for check in clock-report check-floorplan scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault layout-picture; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
+
+# Scan shift through every chain of the final netlist
+scan-sim: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
+	@mkdir -p $(LOGS)
+	scripts/scan_shift_sim $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt 2>&1 | tee $(LOGS)/scan_sim.log
+
+# The same on two flops exchanged in chain 3
+scan-sim-fault: $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt
+	@mkdir -p $(LOGS)
+	FAULT_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt FAULT_NETLIST=build/scan_sim/fault/scan_order.v \
+	  $(OPENROAD) scripts/fault_scan_order.tcl > $(LOGS)/fault_scan_order.log 2>&1
+	if SIM_DIR=build/scan_sim/shift_fault scripts/scan_shift_sim build/scan_sim/fault/scan_order.v $(BUILD)/reports/scan_chains.txt \
+	  > $(LOGS)/scan_sim_fault.log 2>&1; then \
+	  echo "scan-sim-fault: the simulation passed two exchanged flops"; exit 1; \
+	fi
+	grep '^chain 3 FAIL ' $(LOGS)/scan_sim_fault.log
+	grep -E '^chain 3: position (100|600) is ' $(LOGS)/scan_sim_fault.log
+	@echo "scan-sim-fault: the simulation failed on the exchanged flops, as it must"
+
+# Control outputs after both resets, four-state
+reset-x-sim: $(BUILD)/6_final.v
+	@mkdir -p $(LOGS)
+	scripts/reset_x_sim $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt 2>&1 | tee $(LOGS)/reset_x_sim.log
+
+# The same with the reset of mbist_done's flop tied high
+reset-x-sim-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	FAULT_DB=$(BUILD)/6_final.odb FAULT_NETLIST=build/scan_sim/fault/reset_tie.v \
+	  $(OPENROAD) scripts/fault_reset_tie.tcl > $(LOGS)/fault_reset_tie.log 2>&1
+	if SIM_DIR=build/scan_sim/reset_x_fault scripts/reset_x_sim build/scan_sim/fault/reset_tie.v > $(LOGS)/reset_x_sim_fault.log 2>&1; then \
+	  echo "reset-x-sim-fault: the simulation passed a flop whose reset is tied off"; exit 1; \
+	fi
+	grep '^reset_x: unknown after reset: mbist_done$$' $(LOGS)/reset_x_sim_fault.log
+	@echo "reset-x-sim-fault: the simulation failed on the flop whose reset is tied off, as it must"
 
 # Timing after placement at both core periods
 timing: $(BUILD)/4_place.odb

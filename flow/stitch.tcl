@@ -77,12 +77,30 @@ foreach unit $core_units {
 }
 lappend strips [scan_units $hclk_flops]
 
+# A flop whose reset pin is driven by logic, not by a tie cell
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return [expr {$net ne "NULL"}] }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 # Run each strip from south to north
+# The northernmost unit that ends on a flop with a reset is moved to the end,
+# so that scan_out is known after reset in functional mode.
 set chains {}
 set synchronizer_stages 0
 foreach strip $strips {
+  set units [by_location $strip 2]
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    if {[has_reset [lindex $units $index 3 end]]} break
+  }
+  if {$index < 0} { error "stitch: no flop with a reset to end a chain on" }
+  set units [concat [lreplace $units $index $index] [list [lindex $units $index]]]
   set chain {}
-  foreach unit [by_location $strip 2] {
+  foreach unit $units {
     set members [lindex $unit 3]
     lappend chain {*}$members
     incr synchronizer_stages [expr {[llength $members] - 1}]

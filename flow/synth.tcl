@@ -44,7 +44,6 @@ opt_clean -purge
 
 # Tie constants and clean up the netlist
 setundef -zero
-splitnets -ports
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge

@@ -62,6 +62,25 @@ proc register_pins {clock} {
   }
   return $pins
 }
+
+# Split register clock pins by whether a clock gate lies on their clock path
+proc gated_pins {pins want_gated} {
+  set found {}
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set gated 0
+    foreach step [$path pins] {
+      set inst [sta::sta_to_db_inst [$step instance]]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set gated 1
+        break
+      }
+    }
+    if {$gated == $want_gated} { lappend found $pin }
+  }
+  return $found
+}
+
 # Each search of paths frees the path ends of the one before.
 proc port_register_pins {clock} {
   set clock_pins {}
@@ -82,6 +101,9 @@ set core_mean [summary "core_clk registers" [register_pins core_clk]]
 set macro_mean [summary "core_clk macro clock pins" $macro_pins]
 puts [format "clock_report: macro branch lead %.3f ns (mean register arrival minus mean macro arrival)" \
   [expr {$core_mean - $macro_mean}]]
+set core_pins [register_pins core_clk]
+summary "core_clk registers behind clock gates" [gated_pins $core_pins 1]
+summary "core_clk registers on free branches" [gated_pins $core_pins 0]
 summary "hclk registers" [register_pins hclk]
 summary "core_clk port registers" [port_register_pins core_clk]
 summary "hclk port registers" [port_register_pins hclk]
