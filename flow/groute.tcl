@@ -1,4 +1,4 @@
-# icic global routing and antenna repair
+# icic global routing, timing and antenna repair
 source flow/setup.tcl
 source flow/checks.tcl
 load_stage 5_3_cts_repair
@@ -6,6 +6,13 @@ set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $repair_period
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
+
+proc report_slack {when} {
+  estimate_parasitics -global_routing
+  puts [format "groute: %s at %.3f ns: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (slow) %.3f ns (fast)" \
+    $when $::repair_period [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+    [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
+}
 
 # Route signals and clocks on Metal2 to Metal5
 # Metal1 carries the rails and the cell pins. Lower capacity on Metal2 and
@@ -17,20 +24,28 @@ foreach {layer adjustment} $route_adjustments {
 file mkdir $build_dir/reports
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+report_slack "after global routing"
 
-# Repair antennas with diodes and route the changed nets again
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Repair setup and hold on the routing estimate and route the changed nets
+# Wires read about 0.5 ns slower here than on the placement estimate.
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 global_connect
-global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
-  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-check_antennas
+global_route -end_incremental -guide_file $build_dir/route.guide -congestion_report_file $build_dir/reports/congestion.rpt
+report_slack "after repair"
 
-# Report timing on the routing estimate
-estimate_parasitics -global_routing
-puts [format "groute: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (slow) %.3f ns (fast) at %.3f ns" \
-  [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
-  [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min] $repair_period]
+# Repair antennas with diodes; the repair routes the changed nets itself
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement
+global_connect
+check_antennas
+report_slack "after antenna repair"
+report_design_area
+
 check_supplies
+write_guides $build_dir/route.guide
 write_db $build_dir/5_4_groute.odb

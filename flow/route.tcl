@@ -7,8 +7,8 @@ set_routing_layers -signal $route_layers -clock $route_layers
 
 # Route on the global guides
 file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -droute_end_iter $route_iterations -save_guide_updates -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
+  -save_guide_updates -verbose 1
 write_db $build_dir/6_1_route.odb
 
 # Check antennas on the routed wires
