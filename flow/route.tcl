@@ -9,7 +9,15 @@ set_routing_layers -signal $route_layers -clock $route_layers
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
   -save_guide_updates -verbose 1
-write_db $build_dir/6_1_route.odb
 
-# Check antennas on the routed wires
-check_antennas
+# Repair antennas left on the routed wires and route again
+set rounds 0
+while {[check_antennas] > 0 && $rounds < $antenna_route_rounds} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
+    -save_guide_updates -verbose 1
+  incr rounds
+}
+check_placement
+global_connect
+write_db $build_dir/6_1_route.odb

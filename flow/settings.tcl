@@ -117,6 +117,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 15
 set route_iterations 64
+set antenna_route_rounds 3
 
 # Fill cells, without decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
