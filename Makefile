@@ -98,10 +98,12 @@ clock-report:
 	done
 
 # Full sign-off: every stage from a clean checkout to GDS and the views, then
-# the command and the project's own checks. A failing check does not stop the others.
+# the command and the project's own checks. A failing check does not stop the
+# others. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in clock-report check-floorplan scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault layout-picture; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
