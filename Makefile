@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place cts groute route final gds views clock-report signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts groute route final gds views clock-report check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -104,7 +104,7 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	for check in clock-report check-floorplan scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault layout-picture; do \
+	for check in clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault layout-picture; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -158,6 +158,10 @@ early: $(BUILD)/4_place.odb
 # Floorplan and scan targets, and the same check on a rotated macro
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The same targets on the routed database
+check-layout: $(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_layout.log
 
 check-floorplan-fault: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/rotate_macro.tcl > $(LOGS)/rotate_macro.log 2>&1
