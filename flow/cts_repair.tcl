@@ -13,33 +13,26 @@ proc report_slack {mode when} {
     [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
 }
 
-# Repair slew and capacitance on the data nets
+# Repair slew and capacitance on the data nets, with margin for the routes
 read_constraints $repair_period
+free_mode_straps
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
-# Repair setup in the functional mode at the faster period
-report_slack func before
-repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
-report_slack func "after setup repair"
-
-# Repair hold at both corners in every mode
+# Repair setup at the faster period, then hold at every corner
 # Delay cells are kept out of synthesis and setup repair and are allowed
-# here only. Shift mode is repaired last, because its chain paths from one
-# flop to the next are the shortest in the block.
+# for hold only.
+report_slack "all modes" before
+repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
+report_slack "all modes" "after setup repair"
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-foreach mode {func mbist scan_shift} {
-  read_constraints $repair_period constraints/$mode.sdc
-  report_slack $mode "before hold repair"
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  report_slack $mode "after hold repair"
-}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_slack "all modes" "after hold repair"
 
-# Legalize the new cells and check the functional mode again
+# Legalize the new cells
 detailed_placement
 check_placement
-read_constraints $repair_period
-report_slack func "after legalization"
+report_slack "all modes" "after legalization"
 report_design_area
 
 # Tie the supply pins of the new cells

@@ -5,6 +5,7 @@ load_stage 5_3_cts_repair
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $repair_period
+free_mode_straps
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 
 proc report_slack {when} {
@@ -26,9 +27,10 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 report_slack "after global routing"
 
-# Repair setup and hold on the routing estimate and route the changed nets
+# Repair slew, capacitance, setup and hold on the routing estimate and route the changed nets
 # Wires read about 0.5 ns slower here than on the placement estimate.
 global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

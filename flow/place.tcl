@@ -4,6 +4,7 @@ source flow/checks.tcl
 load_stage 3_pdn
 set_layer_parasitics
 read_constraints $repair_period
+free_mode_straps
 check_macros
 check_supplies
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
@@ -17,9 +18,6 @@ source flow/stitch.tcl
 check_constrained
 
 # Buffer the ports and repair slew, capacitance and fanout
-# The mode straps are freed first, because the repair leaves a net under case
-# analysis alone, and the scan enable would keep one driver for every flop.
-unset_case_analysis [get_ports {test_mode scan_enable mbist_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

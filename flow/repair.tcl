@@ -4,6 +4,7 @@ source flow/checks.tcl
 load_stage 4_2_resized
 set_layer_parasitics
 read_constraints $repair_period
+free_mode_straps
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 estimate_parasitics -placement
 

@@ -38,6 +38,12 @@ set tie_low {sg13g2_tielo L_LO}
 # Timing
 set core_periods {8.51 8.196}
 
+# Wire estimates per um, from the extraction of the first routed database
+# (914.97 pF and 10.0 Mohm, vias included, over 5.29 m of signal and clock wire)
+set wire_capacitance 1.73e-4
+set wire_resistance 1.9e-3
+array set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # Floorplan
 set site CoreSite
 set row_height 3.78
@@ -108,6 +114,8 @@ set macro_delay_cells {{sg13g2_buf_2 0.12} {sg13g2_dlygate4sd1_1 0.35} {sg13g2_d
 
 # Timing repair after the clock trees
 set hold_margin 0.05
+set repair_slew_margin 20
+set repair_cap_margin 20
 set hold_buffer_percent 20
 
 # Routing

@@ -7,9 +7,11 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 
-# Slow and fast corners
-define_corners slow fast
-foreach corner {slow fast} {
+# Slow, typical and fast corners
+# The typical corner is loaded for its own limits: the macros allow less slew
+# there than at the slow corner.
+define_corners slow typ fast
+foreach corner {slow typ fast} {
   read_liberty -corner $corner $cell_libs($corner)
   foreach lib $macro_libs($corner) { read_liberty -corner $corner $lib }
 }
@@ -25,10 +27,20 @@ proc load_stage {name} {
   }
 }
 
-# Estimate wires from the technology LEF's own resistance and capacitance
+# Estimate wires from the capacitance measured on the routed block
+# The technology LEF gives about 0.09 fF/um on Metal2 to Metal5, half of what
+# the extraction finds once neighbors are routed, so every estimate was
+# optimistic. The corners scale the capacitance as the extraction does.
 proc set_layer_parasitics {} {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
+  global wire_capacitance wire_resistance corner_capacitance_scale
+  foreach corner {slow typ fast} {
+    set capacitance [expr {$wire_capacitance * $corner_capacitance_scale($corner)}]
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      set_layer_rc -corner $corner -layer $layer -capacitance $capacitance
+    }
+    set_wire_rc -corner $corner -signal -resistance $wire_resistance -capacitance $capacitance
+    set_wire_rc -corner $corner -clock -resistance $wire_resistance -capacitance $capacitance
+  }
 }
 
 # Read the functional constraints at a period. Any STA warning while reading
@@ -80,4 +92,14 @@ proc find_port {name} {
   if {$term eq "NULL"} { set term [$block findBTerm [string map {[ \\[ ] \\]} $name]] }
   if {$term eq "NULL"} { error "no port $name" }
   return $term
+}
+
+# Free the mode straps for repair
+# The mode constraints hold test_mode, scan_enable and mbist_mode by case
+# analysis, which stops the self-test controller's gated clocks in the
+# functional mode and leaves its paths and the scan paths untimed, and the
+# repair leaves constant nets alone. Every repair therefore runs with the
+# straps free, which times the paths of all three modes at once.
+proc free_mode_straps {} {
+  unset_case_analysis [get_ports {test_mode scan_enable mbist_mode}]
 }

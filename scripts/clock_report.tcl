@@ -20,8 +20,10 @@ if {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ($spef)"
 } else {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
+  set capacitance [expr {$wire_capacitance * $corner_capacitance_scale($corner)}]
+  foreach layer {Metal2 Metal3 Metal4 Metal5} { set_layer_rc -layer $layer -capacitance $capacitance }
+  set_wire_rc -signal -resistance $wire_resistance -capacitance $capacitance
+  set_wire_rc -clock -resistance $wire_resistance -capacitance $capacitance
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
