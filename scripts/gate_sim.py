@@ -24,7 +24,8 @@ def need_file(path, what):
 
 
 # The netlist writer may split buses into escaped bit ports, so a wrapper with
-# the RTL's buses stands between the testbench and the netlist.
+# the RTL's buses stands between the testbench and the netlist. A bus that the
+# netlist keeps is connected whole.
 def port_wrapper(netlist, folder, top="icic"):
     text = need_file(netlist, "netlist").read_text()
     header = re.search(rf"^module\s+{top}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
@@ -38,7 +39,7 @@ def port_wrapper(netlist, folder, top="icic"):
             entry = ports.setdefault(bit.group(1), [direction, {}])
             entry[1][int(bit.group(2))] = name
         elif high:
-            ports[name] = [direction, {index: f"{name}[{index}]" for index in range(int(low), int(high) + 1)}]
+            ports[name] = [direction, {int(high): None}]
         else:
             ports[name.lstrip("\\")] = [direction, None]
     lines = [f"module {top}_pins ("]
@@ -46,10 +47,11 @@ def port_wrapper(netlist, folder, top="icic"):
     for name, (direction, bits) in ports.items():
         width = f"[{max(bits)}:0] " if bits else ""
         lines.append(f"  {direction} wire {width}{name},")
-        for index, port in (bits or {}).items():
-            connections.append(f"    .{port_name(port)}({name}[{index}])")
-        if bits is None:
+        if bits is None or None in bits.values():
             connections.append(f"    .{name}({name})")
+        else:
+            for index, port in bits.items():
+                connections.append(f"    .{port_name(port)}({name}[{index}])")
     lines[-1] = lines[-1].rstrip(",")
     lines += [");", f"  {top} core (", ",\n".join(connections), "  );", "endmodule", ""]
     wrapper = folder / f"{top}_pins.sv"
