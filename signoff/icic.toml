@@ -62,3 +62,9 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_sync.sync_first_reg", "u_reset_sync.sync_second_reg"]
 reason = "asserted asynchronously and released through the reset synchronizer"
+
+# The kit's extra DRC rules take about 50 minutes on this die. A release
+# leaves them out above 10,000 cells; they passed on the first routed
+# database (runs: first routed run and sign-off).
+[decks]
+extra_rules = false
