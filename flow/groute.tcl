@@ -27,9 +27,9 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 report_slack "after global routing"
 
-# Repair slew, capacitance, setup and hold on the routing estimate and route the changed nets
-# Wires read about 0.5 ns slower here than on the placement estimate.
-global_route -start_incremental
+# Repair slew, capacitance, setup and hold on the routing estimate, then route again
+# Wires read slower here than on the placement estimate. The repair runs
+# outside an incremental routing, which stopped with GRT-0229 on this block.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
@@ -37,7 +37,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement
 global_connect
-global_route -end_incremental -guide_file $build_dir/route.guide -congestion_report_file $build_dir/reports/congestion.rpt
+global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 report_slack "after repair"
 
 # Repair antennas with diodes; the repair routes the changed nets itself
