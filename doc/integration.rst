@@ -53,11 +53,12 @@ output budgets of the specification are measured from the mean arrival of
 the clock at the block's registers, so the chip's own clock latency to the
 pin is added to both the launch and the capture side and cancels.
 
-The core_clk tree reaches the flip-flops about 2.6 ns after the pin at the
-slow corner and 1.2 ns at the fast corner. The 14 macros hang on a branch of
-their own that arrives about 0.5 ns earlier at the slow corner, which widens
-the macro read paths and most of the hold margin at the macro inputs. The
-hclk tree is about 0.5 ns deep at the slow corner. Run ``make clock-report``
+The core_clk tree reaches the flip-flops 3.2 ns after the pin at the slow
+corner and 1.6 ns at the fast corner, with a skew of 0.41 ns and 0.25 ns.
+The 14 macros hang on a branch of their own that arrives 0.51 ns earlier at
+the slow corner (0.26 ns at the fast corner), which widens the macro read
+paths and gives most of the hold margin at the macro inputs. The hclk tree
+is 0.57 ns deep at the slow corner. Run ``make clock-report``
 for the figures of the current database, at both corners.
 
 Views

@@ -15,12 +15,18 @@ neighbor sum split, 8.51 ns     setup repair      +0.347      0.00          -0.2
 neighbor sum split, 8.196 ns    setup repair      +0.033      0.00          -0.257        not run   n/a    2,832,299
 CI, commit d44f3c7, 8.51 ns     setup repair      +0.410      0.00          -0.256        not run   n/a    2,830,172
 CI, commit d44f3c7, 8.196 ns    setup repair      +0.096      0.00          -0.256        not run   n/a    2,830,172
+first routed, commit f1f25d2    sign-off          -6.380      -551.80       +0.028        0         0      2,976,551
+second run, commit 593a4c2      global route      -2.023*     -227.86*      -0.136*       0         n/a    3,024,975
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
-hold is at the fast corner, both from placement estimates with ideal clocks.
-The setup repair works at 8.196 ns, and the same database is timed at both
-periods.
+hold is at the fast corner. Rows up to the CI run are from placement
+estimates with ideal clocks. The setup repair works at 8.196 ns, and the
+same database is timed at both periods. Routed rows are the sign-off
+command's figures at 8.51 ns, on extracted parasitics with propagated
+clocks, in the worst mode, and DRC counts the kit's deck. Figures marked
+* are the flow's own at 8.196 ns on the global-routing estimate, before the
+repair at that stage, and the area is that of the clock-tree stage.
 
 Records
 -------
@@ -31,3 +37,7 @@ Records
 - Timing-driven placement and setup repair
 - Canceller neighbor sum in carry-save form
 - Flow checks on planted faults
+- Scan enable without a buffer tree
+- Global routing, timing and antennas
+- Scan chain ends and the port buses
+- First routed run and sign-off

@@ -17,11 +17,48 @@ The die is 2.90 x 1.82 mm, with the four macro rows of the floorplan, the
 datapath in the center band and the crossing bus over the west gap.
 
 **The block is not signed off.** The last whole sign-off run ended in
-SIGNOFF @@VERDICT@@, and every miss stands in `signoff/pending`.
+SIGNOFF FAIL on setup, slew, capacitance and clock slew, and every miss stands in `signoff/pending`.
 
 ## Targets and results
 
-@@RESULTS@@
+Figures from the first whole run, `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of commit f1f25d2 (resumed once at global routing after the
+stage scripts were updated, with the earlier stages kept), unless a row
+says otherwise. The sign-off command times every mode at the slow
+(1.08 V, 125 C), typical and fast corners on extracted parasitics with 5%
+OCV and the specified uncertainties. The flow changes made after that run
+(wire estimates from the extraction, the typical corner, repair with the
+mode straps free) have not been through a whole run yet; see Closed and
+open.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, base revision | 117.5 MHz (8.51 ns), setup met | **missed**: WNS -6.380 ns, TNS -551.8 ns (562 endpoints) at the slow corner in func and mbist, -0.056 ns at typical, +2.540 ns at fast | sign-off, slack |
+| core clock, after the ECO | 122 MHz (8.196 ns) | not run; the ECO comes after the base revision is signed off | |
+| hold | 50 ps uncertainty, slow and fast | met in every mode and corner, worst +0.028 ns (scan_shift, fast) | sign-off, slack |
+| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival | met; port register skew 0.124 ns | sign-off, slack and clocks |
+| macro clock branch | about 0.5 ns ahead of the flip-flops | 0.513 ns at the slow corner, 0.262 ns at the fast corner | `make clock-report` on the routed database |
+| clock tree | clock-pin slew at most 150 ps at typical | **missed**: 278.8 ps on 34 pins; insertion 3.20 ns mean at slow, skew 0.414 ns over 7,783 register pins | sign-off, clocks; `make clock-report` |
+| slew, capacitance, fanout | Liberty and SDC limits | **missed**: 1,978 slew and 635 capacitance misses at the slow corner | sign-off, electrical |
+| four-branch 8K symbol | under 28,000 cycles | 27,652 cycles | bench run `workload` |
+| size | about 32,000 cells, at most 64,000 | 36,245 logic cells, 7,940 flip-flops, 14 macros; 53,869 placed cells after the flow | sign-off, size and placement |
+| starting utilization | 53% | 53.1% at the floorplan; 57.6% routed | floorplan; sign-off, placement |
+| outline | about 1.6:1, long edges north and south | core 2,877.12 x 1,795.50 um (1.60:1) | floorplan |
+| routing | Metal1 to Metal5, no violation | Metal2 to Metal5, 5.29 m of wire, 0 router violations, no antenna violation | sign-off, routing and antenna |
+| DRC and LVS | kit decks, no waiver | 0 markers (main and extra rules), LVS passes | sign-off, drc and lvs |
+| static IR drop | within 3% per rail | 0.24% (2.87 mV), fed at the TopMetal1 straps | sign-off, ir |
+| power | | 86.1 mW in the workload run at the typical corner | sign-off, power |
+| function on netlists | bench passes on both netlists, equivalence | gate simulation 24 of 24 runs, equivalence and RTL comparison pass | sign-off, gatesim, equiv and rtl |
+| bench, coverage, mutants | 90% lines and branches, mutant bars | 12 of 12 runs pass, 99.5% lines, 99.4% branches, 96.7% of mutants caught (95% in control logic) | sign-off, bench, coverage and mutants |
+| crossings | every crossing listed and of its scheme | 98 crossings, all listed | sign-off, crossings |
+| scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | 1,111 to 1,112 flops on chains 0 to 6, 157 on chain 7; shift simulation passes on all 8 chains of the routed netlist and fails on two exchanged flops | `make check-layout`, `make scan-sim`, `make scan-sim-fault` |
+| no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | `make reset-x-sim`, `make reset-x-sim-fault` |
+
+The two gate-level simulations failed to build inside that `make signoff`,
+because their port wrapper did not handle the netlist's port buses. After
+the fix (commit d7a23b3) they were run by hand on the same routed netlist,
+with the results above. The clock figures of `make clock-report` are from
+that run's database with the flow's extracted SPEF.
 
 ## RTL freeze and outline
 
@@ -38,7 +75,62 @@ fixed from here:
 
 ## Closed and open
 
-@@OPEN@@
+Closed: the specification, the interface and the design review; the
+bit-exact reference model and its vectors; the RTL, frozen; the
+self-checking testbench with coverage and mutants; constraints for the
+three modes; the flow from synthesis to GDS and hand-off views in stages
+with a saved database each; a first whole sign-off run with its figures in
+`runs/signoff.csv`; DRC, LVS, routing, antennas, IR drop, equivalence,
+gate simulation and crossings passing on that run.
+
+Open:
+
+- Setup at 8.51 ns, slew and capacitance fail on the first routed database
+  (`signoff/pending`). The cause was found: the flow estimated wires with
+  the technology LEF's capacitance, half of the extracted value, and never
+  loaded the typical corner, whose macro pin limits are the tightest. The
+  flow now uses the measured capacitance and all three corners and repairs
+  with the mode straps free (runs: first routed run and sign-off). A second
+  whole run with these changes reached global routing with setup at
+  -2.02 ns at 8.196 ns on the routing estimate before repair; it had not
+  finished when these figures were taken, so the fix is not yet shown to
+  close timing.
+- Clock-pin slew at the typical corner is 278.8 ps on 34 flip-flops of the
+  self-test capture registers, whose leaf buffers were legalized up to
+  230 um from their sinks out of the full south channel. No fix has been
+  tried.
+- The self-test controller keeps its own capture registers at the 14 macro
+  outputs (about 1,700 cells), which repeat those of the stores, and their
+  fold into the signature spans the die; these are the worst paths and
+  nets. Removing them is an RTL change after the freeze, for which the
+  timing report now gives a reason.
+- The logic is 36,245 cells, about 13% above the planned 32,000 even at the
+  smallest window.
+- The power grid has Metal5 straps only over the macros. Metal5 straps across
+  the whole core, as planned, stopped the grid generator with PDN-0179 in four
+  attempts (runs: power grid). IR drop is 0.24% without them.
+- The whole run leaves out the kit's extra DRC rules from now on, as a
+  release does above 10,000 cells, to fit the run into an hour; they passed
+  on the first routed database.
+- The pilot sign change of the DVB-T2 frame PN sequence is taken from carrier
+  0 alone, so a deep fade there can invert one branch's pilot history until
+  the next frame (model case `config_change`, branch 0, symbol 6).
+- ISDB-T pilot signs use one reference sequence across the band. The
+  per-segment starting states of ARIB STD-B31 have not been compared with it.
+- Two mutants survive within the passing mutant bars: the stuck
+  `queue_push` of the delay line and one condition of the input stage's P2
+  logic. Neither changes the ports under any allowed input: the first
+  follows from the delay line's occupancy bound, which assertions on a
+  scratch copy of the RTL confirmed in all 12 runs, and the second was
+  proved by k-induction on the input stage alone, on a scratch copy. Neither
+  check is kept in the repository. The third former survivor, the unreset first stage of the
+  configuration-ready synchronizer, is caught by run `hreset`.
+- The SRAM wrappers' BIST_EN assertion samples `$past(bist_en)` at the first
+  clock edge, so an RTL simulation from a random start can fire it before
+  reset. Gate simulation, which drops assertions, is not affected.
+- The timing-model views are written from the functional constraints with
+  the ports' drivers removed; they have not been read back into a chip
+  session.
 
 ## Building and testing
 
