@@ -10,7 +10,9 @@ check_supplies
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 
 # Spread the cells, weighting the nets of failing paths
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The placer's own trial buffering is dropped, so that the first placement
+# holds the synthesized cells alone and its utilization is the floorplan's.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 write_db $build_dir/4_1_global_place.odb
 
 # Stitch the scan chains by location
