@@ -17,6 +17,8 @@ CI, commit d44f3c7, 8.51 ns     setup repair      +0.410      0.00          -0.2
 CI, commit d44f3c7, 8.196 ns    setup repair      +0.096      0.00          -0.256        not run   n/a    2,830,172
 first routed, commit f1f25d2    sign-off          -6.380      -551.80       +0.028        0         0      2,976,551
 second run, commit 593a4c2      global route      -2.023*     -227.86*      -0.136*       0         n/a    3,024,975
+CI, commit cda5e70, 8.51 ns     setup repair      -1.855      -196.13       -0.194        not run   n/a    2,871,105
+CI, commit cda5e70, 8.196 ns    setup repair      -2.169      -296.98       -0.194        not run   n/a    2,871,105
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -24,7 +26,9 @@ hold is at the fast corner. Rows up to the CI run are from placement
 estimates with ideal clocks. The setup repair works at 8.196 ns, and the
 same database is timed at both periods. Routed rows are the sign-off
 command's figures at 8.51 ns, on extracted parasitics with propagated
-clocks, in the worst mode, and DRC counts the kit's deck. Figures marked
+clocks, in the worst mode, and DRC counts the kit's deck. Rows from commit
+cda5e70 on estimate wires with the extracted capacitance, about twice the
+earlier rows' estimate, so they read worse for the same layout. Figures marked
 * are the flow's own at 8.196 ns on the global-routing estimate, before the
 repair at that stage, and the area is that of the clock-tree stage.
 

@@ -95,6 +95,14 @@ Open:
   -2.02 ns at 8.196 ns on the routing estimate before repair; it had not
   finished when these figures were taken, so the fix is not yet shown to
   close timing.
+- With the wire estimates from the extraction, the placer's own trial
+  buffering raised the utilization of the first placement to 54.06%,
+  outside the floorplan check's 53% plus or minus 1 point, so that buffering
+  is now dropped (commit cda5e70). The placed timing of that commit in CI is
+  WNS -1.855 ns at 8.51 ns on the placement estimate, against -0.276 ns at
+  8.196 ns for the same stage of the second run, which kept it. Which of the
+  two to keep, or whether the starting utilization should be counted before
+  any buffer, is open; neither has been routed with the other changes.
 - Clock-pin slew at the typical corner is 278.8 ps on 34 flip-flops of the
   self-test capture registers, whose leaf buffers were legalized up to
   230 um from their sinks out of the full south channel. No fix has been
