@@ -16,7 +16,7 @@ neighbor sum split, 8.196 ns    setup repair      +0.033      0.00          -0.2
 CI, commit d44f3c7, 8.51 ns     setup repair      +0.410      0.00          -0.256        not run   n/a    2,830,172
 CI, commit d44f3c7, 8.196 ns    setup repair      +0.096      0.00          -0.256        not run   n/a    2,830,172
 first routed, commit f1f25d2    sign-off          -6.380      -551.80       +0.028        0         0      2,976,551
-second run, commit 593a4c2      global route      -2.023*     -227.86*      -0.136*       0         n/a    3,024,975
+second run, commit 593a4c2      sign-off          -0.792      -0.79         -0.019        0         0      3,052,256
 CI, commit cda5e70, 8.51 ns     setup repair      -1.855      -196.13       -0.194        not run   n/a    2,871,105
 CI, commit cda5e70, 8.196 ns    setup repair      -2.169      -296.98       -0.194        not run   n/a    2,871,105
 ==============================  ================  ==========  ============  ============  ========  =====  ============
@@ -28,9 +28,8 @@ same database is timed at both periods. Routed rows are the sign-off
 command's figures at 8.51 ns, on extracted parasitics with propagated
 clocks, in the worst mode, and DRC counts the kit's deck. Rows from commit
 cda5e70 on estimate wires with the extracted capacitance, about twice the
-earlier rows' estimate, so they read worse for the same layout. Figures marked
-* are the flow's own at 8.196 ns on the global-routing estimate, before the
-repair at that stage, and the area is that of the clock-tree stage.
+earlier rows' estimate, so they read worse for the same layout. The second run
+was made without the kit's extra DRC rules.
 
 Records
 -------
@@ -45,3 +44,4 @@ Records
 - Global routing, timing and antennas
 - Scan chain ends and the port buses
 - First routed run and sign-off
+- Second routed run with corrected wire estimates

@@ -13,13 +13,42 @@ ECO on the routed database.
 
 ![Routed block](runs/layout.png)
 
-The die is 2.90 x 1.82 mm, with the four macro rows of the floorplan, the
+The picture is of the first routed run. The die is 2.90 x 1.82 mm, with the four macro rows of the floorplan, the
 datapath in the center band and the crossing bus over the west gap.
 
-**The block is not signed off.** The last whole sign-off run ended in
-SIGNOFF FAIL on setup, slew, capacitance and clock slew, and every miss stands in `signoff/pending`.
+**The block is not signed off.** The last sign-off run (commit 593a4c2)
+ended in SIGNOFF FAIL on one setup endpoint, six hold endpoints, 20 pins
+over their electrical limits and clock-pin slew, and its misses stand in
+`signoff/pending`.
 
 ## Targets and results
+
+A second whole run, `make signoff SIGNOFF_ARGS=--record` in a clean clone
+of commit 4e5ae7d with the wire estimates from the extraction (resumed at
+global routing on commit 593a4c2 after GRT-0229 stopped the first try),
+finished the sign-off command with SIGNOFF FAIL, 26 checks passing and
+slack, clocks and electrical failing, and renewed `runs/signoff.csv`. Of
+the own checks, `make clock-report` and `make scan-sim` (all 8 chains pass)
+finished, `make check-layout` failed on a first-placement utilization of
+54.06% (dropped to 53.09% by commit cda5e70, not yet routed), and the rest
+were stopped at the end of the session. Against the first run:
+
+| check | first run (f1f25d2) | second run (593a4c2) |
+|---|---|---|
+| setup, slow | -6.380 ns, 562 endpoints | -0.792 ns, 1 endpoint (`u_mbist.compare_delay_reg` to `u_mbist.misr_input[7]_reg`), func and mbist |
+| setup, typical and fast | -0.056 ns, +2.540 ns | +1.837 ns, +2.573 ns |
+| hold | met, +0.028 ns | -0.019 ns on 6 scan shift paths in `u_delay` at the fast corner |
+| slew and capacitance, slow | 1,978 and 635 pins over | 15 and 5 pins over |
+| clock-pin slew, typical | 278.8 ps on 34 pins | 331.3 ps on 51 pins (`u_delay.word` registers) |
+| clock skew, port register skew | 0.432 ns, 0.124 ns | 0.793 ns, 0.291 ns (limit 0.3 ns) |
+| macro branch lead, slow and fast | 0.513 ns, 0.262 ns | 0.470 ns, 0.265 ns |
+| IR drop, power | 0.24%, 86.1 mW | 0.11%, 88.1 mW |
+| placed cells, utilization routed | 53,869, 57.6% | 58,741, 59.1% |
+| DRC, LVS, routing, antennas | pass (DRC with the extra rules) | pass (DRC without the extra rules) |
+| gate simulation, equivalence, RTL comparison, crossings, mutants | pass | pass |
+
+`signoff/pending` lists the misses of the second run. The table below
+gives the first run's figures, with the own checks that finished on it.
 
 Figures from the first whole run, `make signoff SIGNOFF_ARGS=--record` in a
 clean clone of commit f1f25d2 (resumed once at global routing after the
@@ -90,11 +119,10 @@ Open:
   the technology LEF's capacitance, half of the extracted value, and never
   loaded the typical corner, whose macro pin limits are the tightest. The
   flow now uses the measured capacitance and all three corners and repairs
-  with the mode straps free (runs: first routed run and sign-off). A second
-  whole run with these changes reached global routing with setup at
-  -2.02 ns at 8.196 ns on the routing estimate before repair; it had not
-  finished when these figures were taken, so the fix is not yet shown to
-  close timing.
+  with the mode straps free (runs: first routed run and sign-off). The second
+  run with these changes misses setup by 0.792 ns on one endpoint and hold
+  by 0.019 ns on six, with 20 pins over their electrical limits, which is
+  work for a repair on the routed database.
 - With the wire estimates from the extraction, the placer's own trial
   buffering raised the utilization of the first placement to 54.06%,
   outside the floorplan check's 53% plus or minus 1 point, so that buffering
