@@ -27,10 +27,9 @@ it. The run was resumed there, with the earlier stages kept.
 The flow's figures are at 8.196 ns and sign-off's at 8.51 ns, so the
 routing estimate was about 0.5 ns pessimistic against the extraction. The
 sign-off command finished with SIGNOFF FAIL (26 passed; slack, clocks and
-electrical failed). Of the own checks, the clock report and the scan shift
-simulation (all 8 chains) passed, the layout check failed on a
-first-placement utilization of 54.06%, and the rest were stopped at the end
-of the session.
+electrical failed). Of the own checks, the scan shift and four-state simulations and
+their fault runs passed and the clock report ran, while the layout check
+failed on a first-placement utilization of 54.06%.
 
 =======================================  ==================  ==================
 Item (sign-off, 8.51 ns)                 first run           second run

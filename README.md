@@ -13,7 +13,7 @@ ECO on the routed database.
 
 ![Routed block](runs/layout.png)
 
-The picture is of the first routed run. The die is 2.90 x 1.82 mm, with the four macro rows of the floorplan, the
+The picture is of the second routed run. The die is 2.90 x 1.82 mm, with the four macro rows of the floorplan, the
 datapath in the center band and the crossing bus over the west gap.
 
 **The block is not signed off.** The last sign-off run (commit 593a4c2)
@@ -27,11 +27,13 @@ A second whole run, `make signoff SIGNOFF_ARGS=--record` in a clean clone
 of commit 4e5ae7d with the wire estimates from the extraction (resumed at
 global routing on commit 593a4c2 after GRT-0229 stopped the first try),
 finished the sign-off command with SIGNOFF FAIL, 26 checks passing and
-slack, clocks and electrical failing, and renewed `runs/signoff.csv`. Of
-the own checks, `make clock-report` and `make scan-sim` (all 8 chains pass)
-finished, `make check-layout` failed on a first-placement utilization of
-54.06% (dropped to 53.09% by commit cda5e70, not yet routed), and the rest
-were stopped at the end of the session. Against the first run:
+slack, clocks and electrical failing, and renewed `runs/signoff.csv`. The
+own checks then ran on its routed database: `make scan-sim` (all 8 chains),
+`make reset-x-sim` (29 control outputs known) and both fault runs passed,
+and `make clock-report` gave the figures below, while `make check-layout`
+failed on a first-placement utilization of 54.06% (53.09% since commit
+cda5e70, not yet routed). The whole `make signoff` took 120 minutes after
+the resume. Against the first run:
 
 | check | first run (f1f25d2) | second run (593a4c2) |
 |---|---|---|
