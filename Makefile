@@ -10,6 +10,7 @@ OPENROAD := openroad -no_init -exit
 SIGNOFF_CONFIG ?= signoff/icic.toml
 DESIGN_JSON ?= design.json
 export ICIC_DESIGN := $(DESIGN_JSON)
+export ICIC_BUILD_DIR = $(BUILD)
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
@@ -94,14 +95,63 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/stream_gds.log
 
-# Hand-off views: LEF, Liberty and SPEF per corner, netlist and SDC
-# Each corner is written in a session of its own.
+# Hand-off views: LEF, netlist, and SPEF and Liberty per corner, SDC per mode
+# One extraction serves every corner, scaled in its header as sign-off does.
+# Each timing model and each SDC is written in a session of its own. The ECO
+# revision uses the same recipe with BUILD=build/eco VIEW_PERIOD=8.196.
 VIEW_CORNERS := slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/icic_$(corner).lib)
+VIEW_MODES := func scan_shift mbist
+VIEW_PERIOD ?= $(firstword $(PERIODS))
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/icic.lef $(VIEWS)/icic.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/icic_$(corner).spef $(VIEWS)/icic_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/icic_$(mode).sdc)
 
-$(BUILD)/views/icic_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
-	CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
+$(VIEWS)/icic.spef: $(BUILD)/6_final.odb flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS) $(LOGS)
+	ICIC_BUILD_DIR=$(BUILD) DB=$(BUILD)/6_final.odb SPEF=$@ $(OPENROAD) flow/extract.tcl > $(LOGS)/views_extract.log 2>&1
+	grep '^extract:' $(LOGS)/views_extract.log
+
+$(VIEWS)/icic_slow.spef $(VIEWS)/icic_typ.spef $(VIEWS)/icic_fast.spef: $(VIEWS)/icic.spef ;
+
+$(VIEWS)/icic_%.lib: $(VIEWS)/icic_%.spef $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	ICIC_BUILD_DIR=$(BUILD) VIEW=timing CORNER=$* VIEW_PERIOD=$(VIEW_PERIOD) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
 	grep '^views:' $(LOGS)/views_$*.log
+
+$(VIEWS)/icic.lef $(VIEWS)/icic.v &: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	ICIC_BUILD_DIR=$(BUILD) VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1
+	grep '^views:' $(LOGS)/views_abstract.log
+
+$(VIEWS)/icic_%.sdc: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(LOGS)
+	ICIC_BUILD_DIR=$(BUILD) VIEW=sdc MODE=$* VIEW_PERIOD=$(VIEW_PERIOD) $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+	grep '^views:' $(LOGS)/views_sdc_$*.log
+
+# The views read back at every corner on a top with icic as a black box
+VIEWS_TOP := $(BUILD)/views_check
+$(VIEWS_TOP)/icic_chip.v $(VIEWS_TOP)/idle_ports.txt &: $(VIEWS)/icic.v scripts/views_wrapper.py
+	@mkdir -p $(VIEWS_TOP)
+	python3 scripts/views_wrapper.py $(VIEWS)/icic.v $(VIEWS_TOP)/icic_chip.v $(VIEWS_TOP)/idle_ports.txt
+
+views-check: views $(VIEWS_TOP)/icic_chip.v scripts/views_check.tcl
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  ICIC_BUILD_DIR=$(BUILD) CORNER=$$corner $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_$$corner.log 2>&1 || status=1; \
+	  grep '^views_check:' $(LOGS)/views_check_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The same on a copy of the slow model without carrier_out0_valid
+views-check-fault: views $(VIEWS_TOP)/icic_chip.v scripts/views_check.tcl scripts/fault_liberty_pin.tcl
+	ICIC_BUILD_DIR=$(BUILD) FAULT_DIR=$(BUILD)/views_fault $(OPENROAD) scripts/fault_liberty_pin.tcl > $(LOGS)/fault_liberty_pin.log 2>&1
+	grep '^fault_liberty_pin:' $(LOGS)/fault_liberty_pin.log
+	if ICIC_BUILD_DIR=$(BUILD) CORNER=slow VIEWS_DIR=$(BUILD)/views_fault \
+	  $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_fault.log 2>&1; then \
+	  echo "views-check-fault: the check passed a model without carrier_out0_valid"; exit 1; \
+	fi
+	grep -E '^views_check: (output carrier_out0_valid is not timed|slow FAIL )' $(LOGS)/views_check_fault.log
+	@echo "views-check-fault: the check failed on the missing pin, as it must"
 
 # Clock skew and insertion delay at every corner, macros and port registers
 # included, held to the clock budget of the specification
@@ -119,22 +169,50 @@ cell-count: $(BUILD)/6_final.odb scripts/cell_count.tcl
 	$(OPENROAD) scripts/cell_count.tcl 2>&1 | tee $(LOGS)/cell_count.log | grep '^cell_count:'
 
 # Timing ECO to 8.196 ns on the routed base, three rounds, each on a fresh
-# extraction of the round before
+# extraction of the round before, with every mode timed before each round
+# and after the last
 ECO := build/eco
 ECO_ROUNDS := 1 2 3
+ECO_MODES := func mbist scan_shift
 eco: $(ECO)/6_final.odb
 
-$(ECO)/6_final.odb: $(BUILD)/6_final.odb eco/round.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
-	@mkdir -p $(ECO) $(LOGS)
+define eco_timing
+	pids=""; for mode in $(ECO_MODES); do \
+	  MODE=$$mode LABEL="$(3)" DB=$(1) SPEF=$(2) REPORT=$(ECO)/reports/timing_$(4)_$$mode.rpt \
+	    $(OPENROAD) eco/timing.tcl > $(ECO)/logs/timing_$(4)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done; \
+	for mode in $(ECO_MODES); do grep '^eco_timing:' $(ECO)/logs/timing_$(4)_$$mode.log; done
+endef
+
+ifneq ($(BUILD),$(ECO))
+$(ECO)/6_final.odb: $(BUILD)/6_final.odb eco/round.tcl eco/timing.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(ECO)/reports $(ECO)/logs
 	input=$(BUILD)/6_final.odb; guides=$(BUILD)/route_repair.guide; \
 	for round in $(ECO_ROUNDS); do \
-	  DB=$$input SPEF=$(ECO)/round_$$round.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$$round.log 2>&1; \
-	  ROUND=$$round ECO_DIR=$(ECO) ECO_INPUT=$$input ECO_GUIDES=$$guides ECO_SPEF=$(ECO)/round_$$round.spef \
-	    ECO_OUTPUT=$(ECO)/round_$$round.odb $(OPENROAD) eco/round.tcl > $(LOGS)/eco_round_$$round.log 2>&1; \
-	  grep -E '^eco:' $(LOGS)/eco_round_$$round.log; \
+	  DB=$$input SPEF=$(ECO)/round_$$round.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_$$round.log 2>&1; \
+	  $(call eco_timing,$$input,$(ECO)/round_$$round.spef,round $$round before,round_$${round}); \
+	  ICIC_BUILD_DIR=$(ECO) ROUND=$$round ECO_DIR=$(ECO) ECO_INPUT=$$input ECO_GUIDES=$$guides ECO_SPEF=$(ECO)/round_$$round.spef \
+	    ECO_OUTPUT=$(ECO)/round_$$round.odb $(OPENROAD) eco/round.tcl > $(ECO)/logs/round_$$round.log 2>&1; \
+	  grep -E '^(eco|route):|Number of violations' $(ECO)/logs/round_$$round.log; \
 	  input=$(ECO)/round_$$round.odb; guides=$(ECO)/round_$$round.guide; \
 	done; \
+	DB=$$input SPEF=$(ECO)/final.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_final.log 2>&1; \
+	$(call eco_timing,$$input,$(ECO)/final.spef,after the last round,final); \
 	cp $$input $@; cp $${input%.odb}.def $(ECO)/6_final.def; cp $${input%.odb}.v $(ECO)/6_final.v
+	cp $(BUILD)/reports/scan_chains.txt $(ECO)/reports/scan_chains.txt
+
+$(ECO)/6_final.v $(ECO)/6_final.def $(ECO)/reports/scan_chains.txt: $(ECO)/6_final.odb ;
+endif
+
+# GDS, views and own checks of the ECO revision
+# The same recipes run with the ECO folder as the build folder; the ECO
+# database is taken as made, so that make does not rebuild the flow there.
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO) VIEW_PERIOD=$(lastword $(PERIODS)) -o $(ECO)/6_final.odb -o $(ECO)/reports/scan_chains.txt
+eco-gds: $(ECO)/6_final.odb
+	$(ECO_MAKE) gds
+eco-views: $(ECO)/6_final.odb
+	$(ECO_MAKE) views views-check
 
 # Instances that the ECO added, removed, resized or moved, against 4%
 touched: $(ECO)/6_final.odb scripts/touched_instances.tcl
@@ -151,15 +229,22 @@ touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touche
 	grep '^touched: FAIL' $(LOGS)/touched_fault.log
 	@echo "touched-fault: the check failed on the moved instances, as it must"
 
-# Full sign-off: every stage from a clean checkout to GDS and the views, then
-# the command and the project's own checks. A failing check does not stop the
-# others. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Full sign-off of both revisions: every stage from a clean checkout to GDS
+# and the views, the ECO on the routed base, then the command and the
+# project's own checks on each. A failing check does not stop the others.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds views
+ECO_CONFIG ?= signoff/icic_eco.toml
+OWN_CHECKS := clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault views-check views-check-fault
+signoff: gds views eco-gds eco-views touched
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	for check in clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault layout-picture; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	for check in $(OWN_CHECKS) touched-fault layout-picture; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on the base"; status=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -j 8 -D base_cells=$$(cat $(ECO)/base_cells.txt) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(ECO_MAKE) $$check || { echo "signoff: $$check failed on the ECO"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -12,7 +12,12 @@ foreach {layer adjustment} $route_adjustments {
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $eco_period
-free_mode_straps
+
+# Free the self-test strap only
+# Scan enable stays at 0 because shift runs at 40 ns, and at 8.196 ns its
+# paths to every clock gate's SCE pin would spend the touched-cell budget on
+# false misses. Shift hold is timed after each round with the other modes.
+unset_case_analysis [get_ports mbist_mode]
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 read_extracted_parasitics $::env(ECO_SPEF)
 
@@ -26,6 +31,19 @@ proc report_slack {when} {
 }
 report_slack "start"
 report_checks -path_delay max -group_path_count 20 -format end -scene slow > $eco_dir/round_${round}_paths_before.rpt
+
+# Pass a database that already meets every check through unchanged
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all -line {VIOLATED} [utl::teeStringEnd]]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  file copy -force $::env(ECO_GUIDES) $eco_dir/round_${round}.guide
+  write_def [file rootname $::env(ECO_OUTPUT)].def
+  write_verilog -remove_cells [list {*}$fill_cells] [file rootname $::env(ECO_OUTPUT)].v
+  puts "eco: round $round found nothing to repair, database passed through"
+  exit 0
+}
 
 # Keep every register and clock cell as it is
 # The clock tree and its sinks are frozen, so no flip-flop may be resized and

@@ -177,9 +177,9 @@ proc legalize_around_clock_buffers {patterns {masters {}}} {
 # Time every corner on the extracted wires
 # The extraction runs in a session of its own (flow/extract.tcl), because the
 # router could not read the wires back once the extractor had worked on them
-# (DRT-1010). Sign-off uses one extraction for every corner.
+# (DRT-1010). Each corner reads its own copy, scaled as sign-off scales it.
 proc read_extracted_parasitics {spef} {
-  foreach corner {slow typ fast} { read_spef -corner $corner $spef }
+  foreach corner {slow typ fast} { read_spef -corner $corner [file rootname $spef]_$corner.spef }
 }
 
 # Every instance with its master, location and placement status

@@ -54,6 +54,9 @@ puts [format "touched: %d added, %d removed, %d resized, %d moved" $count(added)
 puts [format "touched: %d of %d standard-cell instances of the base (fill cells left out), %.2f%% against at most %.1f%%" \
   $touched $base_count $share $eco_touched_limit_pct]
 puts "touched: list in $list_path"
+set count_file [open [file dirname $list_path]/base_cells.txt w]
+puts $count_file $base_count
+close $count_file
 if {$share > $eco_touched_limit_pct} {
   puts "touched: FAIL"
   exit 1
