@@ -17,7 +17,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place cts groute route post-route final gds views clock-report cell-count prove-input eco touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts groute route post-route final gds views views-check views-check-fault eco eco-gds eco-views clock-report cell-count prove-input touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -230,18 +230,30 @@ touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touche
 	@echo "touched-fault: the check failed on the moved instances, as it must"
 
 # Full sign-off of both revisions: every stage from a clean checkout to GDS
-# and the views, the ECO on the routed base, then the command and the
-# project's own checks on each. A failing check does not stop the others.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# and the views, the command and the project's own checks on the base, then
+# the ECO on the routed base and the same on its database. A failing check
+# does not stop the others. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ECO_CONFIG ?= signoff/icic_eco.toml
 OWN_CHECKS := clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault views-check views-check-fault
-signoff: gds views eco-gds eco-views touched
+.PHONY: signoff-base signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS) touched-fault layout-picture; do \
+	for check in $(OWN_CHECKS) layout-picture; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on the base"; status=1; }; \
 	done; \
+	exit $$status
+
+signoff-eco: eco-gds eco-views touched
+	status=0; \
+	$(MAKE) --no-print-directory touched-fault || { echo "signoff: touched-fault failed"; status=1; }; \
 	signoff run $(ECO_CONFIG) -j 8 -D base_cells=$$(cat $(ECO)/base_cells.txt) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(ECO_MAKE) $$check || { echo "signoff: $$check failed on the ECO"; status=1; }; \

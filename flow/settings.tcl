@@ -145,6 +145,7 @@ set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 # Repair on the extracted routed database
 set post_route_slew_margin 10
 set post_route_cap_margin 10
+set fanout_limit 8
 
 # Timing ECO to the second stepping's period
 set eco_period 8.196

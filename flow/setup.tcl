@@ -182,6 +182,36 @@ proc read_extracted_parasitics {spef} {
   foreach corner {slow typ fast} { read_spef -corner $corner [file rootname $spef]_$corner.spef }
 }
 
+# Hold nets that exceed the fanout limit only by their antenna diodes
+# Sign-off counts a diode as load capacitance and not as fanout, but the
+# repair counts it as fanout. It split such nets with single-strength
+# buffers sized without wires, because new nets have no extracted
+# parasitics, and the routed result had 4 ns slews and 400 fF loads.
+proc hold_diode_fanout_nets {} {
+  global fanout_limit antenna_diode
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} { incr diodes }
+    }
+    if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "repair: [llength $held] nets over the fanout limit only by antenna diodes held from the repair"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets { $net setDoNotTouch 0 }
+}
+
 # Every instance with its master, location and placement status
 proc instance_snapshot {} {
   set snapshot [dict create]
