@@ -87,6 +87,43 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "cts: $split buffers split clock nets over the fanout limit"
 
+# Move leaf buffers to their sinks
+# The tree builder left some leaf buffers up to 400 um from the registers
+# they drive, across a macro edge, and their routed leaf nets gave 330 ps
+# clock-pin slews. Each leaf buffer farther than the reach from the centroid
+# of its sinks is moved there. Branch buffers stay, because moving them too
+# unbalanced the tree (register skew 0.85 against 0.51 ns on the estimate).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend sinks $sink }
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  set leaf 1
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set master [[$sink getInst] getMaster]
+    if {[regexp {^(clkbuf_|delaybuf_)} [[$sink getInst] getName]] || [$master isBlock]} { set leaf 0 }
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  if {!$leaf} continue
+  set x [expr {round($x / [llength $sinks])}]
+  set y [expr {round($y / [llength $sinks])}]
+  lassign [$inst getLocation] now_x now_y
+  if {abs($x - $now_x) + abs($y - $now_y) <= $clock_buffer_reach * 1000} continue
+  $inst setLocation $x $y
+  incr moved
+}
+puts "cts: $moved leaf buffers moved to their sinks"
+
 legalize_around_clock_buffers {clkbuf_* delaybuf_* clkload*} sg13g2_slgcp_1
 
 # Balance the gated branches against the free ones
