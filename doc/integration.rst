@@ -2,18 +2,20 @@ Integration notes
 =================
 
 ``icic`` is delivered as a hardened, flat block with its own power grid,
-clock trees and scan chains. This page tells you what the chip needs to
-place it, supply it, clock it and test it. The figures come from the routed
-database of the base revision, and the run that made each one is named in
-the README.
+clock trees and scan chains, in two revisions. The base revision runs the
+core at 117.5 MHz (8.51 ns). The ECO revision is the same routed database
+raised to 122 MHz (8.196 ns) by a timing ECO, which changes only cells
+between registers, so everything on this page holds for both unless a
+section says otherwise. The figures come from the runs named in the README
+and in each table.
 
 Outline and pins
 ----------------
 
 The die is 2,897.28 x 1,818.18 um (5.268 mm2), with the core inset by
 10.08 um on the west and east edges and 11.34 um on the north and south
-edges. The outline was fixed at the RTL freeze and will not change in later
-revisions.
+edges. The outline, the pins, the macros, the power grid and the clock
+tree are the same in both revisions.
 
 .. table:: Pin edges
 
@@ -34,74 +36,154 @@ Metal5 inside the block, so the chip can route over it on TopMetal2 only.
 Power
 -----
 
-The supply pins are the TopMetal1 straps of the block's grid, ``VDD`` and
-``VSS``, 4 um wide at a pitch of 60 um, running north to south over the
-whole core. Connect them from TopMetal2 with vias along their length. The
-macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside the block.
-The static IR drop inside the block, fed at every strap, is reported by
-sign-off against the specification's 3% per rail. In a chip the drop of the
-chip's own grid adds to it, so the chip's share must leave room for the
-block's.
+The grid has Metal1 rails along every cell row, TopMetal1 straps north to
+south (4 um wide at a pitch of 60 um), and Metal5 straps east to west over
+each macro that join the macro supply pins to the TopMetal1 straps. The
+logic area has no Metal5 straps, because the rails reach TopMetal1 through
+via stacks at every strap crossing. The TopMetal1 straps are the supply
+pins ``VDD`` and ``VSS``. Connect them from TopMetal2 with vias along their
+length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
+the block.
+
+.. table:: Static IR drop inside the block, fed at every strap (second
+   closure run, commit d57810d)
+
+   ======  =========  =========  ==========================
+   rail    drop       limit      worst instance
+   ======  =========  =========  ==========================
+   VDD     0.139 %    3 %        hold27075 (988.5, 1799.0)
+   VSS     0.114 %    3 %        hold25820 (954.4, 1803.3)
+   ======  =========  =========  ==========================
+
+The chip's own grid adds to these figures, so the chip's share of the drop
+must leave room for the block's. The block draws 82.9 mW in the
+specification's workload at the typical corner, 32.0 mW of it in the clock
+network.
 
 Clocks
 ------
 
 Each clock has one pin on the west edge and one tree inside the block. The
 chip must drive ``core_clk`` and ``hclk`` with the edge rates of
-sg13g2_buf_4, as the constraints assume for every input. The input and
-output budgets of the specification are measured from the mean arrival of
-the clock at the block's registers, so the chip's own clock latency to the
-pin is added to both the launch and the capture side and cancels.
+sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
+through the ECO, so the figures below hold for both revisions.
 
-The core_clk tree reaches the flip-flops 3.2 ns after the pin at the slow
-corner and 1.6 ns at the fast corner, with a skew of 0.41 ns and 0.25 ns.
-The 14 macros hang on a branch of their own that arrives 0.51 ns earlier at
-the slow corner (0.26 ns at the fast corner), which widens the macro read
-paths and gives most of the hold margin at the macro inputs. The hclk tree
-is 0.57 ns deep at the slow corner. Run ``make clock-report``
-for the figures of the current database, at both corners.
+.. table:: Clock insertion and skew on the extracted routed base (make
+   clock-report, second closure run, commit d57810d)
+
+   ==================================  =========  =========  =========
+   figure                              slow       typical    fast
+   ==================================  =========  =========  =========
+   core_clk mean insertion             2.698 ns   1.830 ns   1.341 ns
+   core_clk register skew              0.648 ns   0.421 ns   0.318 ns
+   core_clk port registers, skew       0.157 ns   0.121 ns   0.103 ns
+   core_clk macro clock pins, mean     2.352 ns   1.609 ns   1.195 ns
+   macro branch lead                   0.346 ns   0.220 ns   0.147 ns
+   hclk mean insertion                 0.723 ns   0.471 ns   0.317 ns
+   hclk register skew                  0.036 ns   0.024 ns   0.021 ns
+   ==================================  =========  =========  =========
+
+The register skew and the macro branch lead lie outside the specification's
+clock budget on this database (0.41 ns and 0.4 to 0.6 ns at slow). The 14
+macros hang on a branch of their own that arrives earlier than the
+registers, which widens the macro read paths and covers most of the hold
+time at the macro inputs.
+
+Port timing
+-----------
+
+The input and output budgets of the specification are measured from the
+mean arrival of the clock at the block's registers, so the chip's clock
+latency to the pin is added on both the launch and the capture side and
+cancels. The Liberty models carry the block's own insertion delay in their
+arcs. Time them with ideal clocks at the block's pins, or take the
+insertion delay above out of the chip's budgets, and do not add it twice.
+
+``make views-check`` reads the LEF and the Liberty model of each corner into
+a fresh OpenROAD session, instantiates ``icic`` as a black box on a
+one-instance top and times it against the hand-off SDC of the functional
+mode.
+
+.. table:: Port slack of the black box in the functional mode at 8.51 ns
+   (make views and views-check of commit 1169561 on the routed database of
+   the second closure run, commit d57810d)
+
+   ======  ==========  ==========  ================
+   corner  setup       hold        endpoints timed
+   ======  ==========  ==========  ================
+   slow    +1.326 ns   +0.757 ns   601 of 620
+   typ     +2.654 ns   +0.434 ns   601 of 620
+   fast    +3.263 ns   +0.243 ns   601 of 620
+   ======  ==========  ==========  ================
+
+Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
+constant, and 17 AHB-Lite inputs are not read (``haddr[1:0]``,
+``hsize``, ``htrans[0]`` and unused bits of ``hwdata``). ``core_rst_n`` is
+bounded by set_max_delay alone.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed database to
-``build/flow/views``:
+``make views`` writes the hand-off views of the base revision to
+``build/flow/views``, and ``make eco-views`` those of the ECO revision to
+``build/eco/views``.
 
-.. table:: Views
+.. table:: Views of each revision
 
-   ===================  ==================================================
-   file                 contents
-   ===================  ==================================================
-   ``icic.lef``         abstract with pins and obstructions
-   ``icic_slow.lib``    timing model at the slow corner, 1.08 V, 125 C
-   ``icic_typ.lib``     timing model at the typical corner, 1.2 V, 25 C
-   ``icic_fast.lib``    timing model at the fast corner, 1.32 V, -40 C
-   ``icic_CORNER.spef`` parasitics extracted with the flow's rules for the kit
-   ``icic.v``           netlist without fill cells
-   ``icic_func.sdc``    functional constraints as read by the timer
-   ===================  ==================================================
+   =========================  ==================================================
+   file                       contents
+   =========================  ==================================================
+   ``6_final.gds``            layout, in the build folder, streamed from the final
+                              DEF with the kit's cell and macro layouts
+   ``icic.lef``               abstract with pins and obstructions
+   ``icic.v``                 netlist without fill cells
+   ``icic_slow.lib``          timing model at the slow corner, 1.08 V, 125 C
+   ``icic_typ.lib``           timing model at the typical corner, 1.2 V, 25 C
+   ``icic_fast.lib``          timing model at the fast corner, 1.32 V, -40 C
+   ``icic_CORNER.spef``       parasitics of the kit's extraction rules, scaled
+                              to the corner as sign-off scales them
+   ``icic_MODE.sdc``          constraints of func, scan_shift and mbist, with
+                              ideal clocks at the ports
+   =========================  ==================================================
 
-The GDS is ``build/flow/6_final.gds``, streamed from the final DEF with the
-kit's cell and macro layouts. Each timing model is written in a session of
-its own with only its corner loaded, so the fast model holds fast delays.
-The models are written without the constraints' driving cells on the
-inputs, so the chip's drivers are not counted twice.
+The models of the base revision are written at 8.51 ns and those of the ECO
+revision at 8.196 ns. Each model is written in a session of its own with
+only its corner loaded, so the fast model holds fast delays. The models are
+written without the constraints' driving cells on the inputs, so the chip's
+drivers are not counted twice.
+
+ECO revision
+------------
+
+ECO_SECTION
 
 Test
 ----
 
 Scan shift runs at 25 MHz on both clock pins with ``test_mode`` and
 ``scan_enable`` high. The eight chains run from ``scan_in[N]`` to
-``scan_out[N]``. Chains 0 to 6 are on core_clk, with 1,111 or 1,112
+``scan_out[N]``. Chains 0 to 6 are on core_clk, with 1,074 or 1,075
 flip-flops each, and chain 7 holds the 157 flip-flops of the hclk domain,
 so no chain crosses a clock and no lockup latch is needed. The order of
-every chain is written by the flow to ``build/flow/reports/scan_chains.txt``.
-Each chain ends on a flip-flop with a reset, so every ``scan_out`` is known
-after reset in the functional mode.
+every chain is written by the flow to ``build/flow/reports/scan_chains.txt``
+and is the same in both revisions. Each chain ends on a flip-flop with a
+reset, so every ``scan_out`` is known after reset in the functional mode.
 
 A memory self-test starts on a rising edge of ``mbist_mode`` or from the
 register file, and the result is seen on ``mbist_done`` and ``mbist_fail``
-and in the registers. The interface description gives the details.
+and in the registers. The self-test runs at the core clock in both
+revisions. The interface description gives the details.
+
+Known limitations
+-----------------
+
+- In DVB-T2, the sign of the frame's PN sequence is taken from carrier 0
+  alone. A deep fade on that carrier inverts one branch's pilot history
+  until the next frame.
+- In ISDB-T, the pilot signs are generated from one band-wide sequence. The
+  per-segment starting states of ARIB STD-B31 were not compared with it.
+- The base revision is not signed off. The open items and their figures are
+  listed in the README.
 
 Hierarchy
 ---------

@@ -20,6 +20,8 @@ second run, commit 593a4c2      sign-off          -0.792      -0.79         -0.0
 CI, commit cda5e70, 8.51 ns     setup repair      -1.855      -196.13       -0.194        not run   n/a    2,871,105
 CI, commit cda5e70, 8.196 ns    setup repair      -2.169      -296.98       -0.194        not run   n/a    2,871,105
 closure run 1, commit 478ee64   sign-off          -0.905      -0.91         +0.045        0         0      2,981,687
+closure run 2, commit d57810d   sign-off          -0.310      -1.44         +0.040        0         0      2,985,604
+closure run 2 at 8.196 ns       sign-off          -0.624      -4.72         +0.040        0         0      2,985,604
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -38,6 +40,7 @@ Records
 - Closure runs after the self-test change
 - Clock tree: leaf placement, gated branches and insertion
 - Placer trial buffering
+- Routed base timed at 8.196 ns
 
 - First placement of the RTL
 - Power grid: Metal5 straps over the logic

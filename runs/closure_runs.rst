@@ -1,8 +1,8 @@
 Closure runs after the self-test change
 =======================================
 
-Two whole runs, ``make signoff SIGNOFF_ARGS=--record`` each in a clean clone,
-carried the self-test change and the closure fixes. The first, on commit
+Three whole runs, ``make signoff SIGNOFF_ARGS=--record`` each in a clean
+clone, carried the self-test change and the closure fixes. The first, on commit
 478ee64, ran through to the own checks in 125 minutes. Its misses led to
 commit 05c5a12. Its run was stopped in the second repair round after
 detailed routing, when the session ended; on its routed database the
@@ -59,19 +59,89 @@ because Icarus Verilog cannot parse a chained string method in the new
 macro models; the models now use a plain assignment. The scan shift
 simulation and its fault run passed.
 
-==========================================  ===============  ==============
-Item (sign-off, 8.51 ns)                    second run       first closure
-==========================================  ===============  ==============
-setup WNS, slow                             -0.792 ns        -0.905 ns
-setup endpoints missed                      1                1
-hold WNS, fast                              -0.019 ns        +0.045 ns
-slew / capacitance / fanout pins, slow      15 / 5 / 0       9 / 8 / 5
-clock-pin slew, typical                     331.3 ps         324.8 ps
-port register skew, slow                    0.291 ns         0.254 ns
-mean insertion, slow (clock report)         3.302 ns         2.393 ns
-register skew, slow (clock report)          0.751 ns         0.621 ns
-gated minus free branches, slow             -0.247 ns        +0.050 ns
-power, IR drop VDD / VSS                    88.1 mW, 0.11%   82.6 mW, 0.066% / 0.096%
-placed cells, utilization                   58,741, 59.1%    56,092, 57.7%
-DRC, LVS, routing, antennas                 pass             pass
-==========================================  ===============  ==============
+======================================  ==============  ========================  ========================
+Item (sign-off, 8.51 ns)                second run      first closure             second closure
+======================================  ==============  ========================  ========================
+setup WNS, slow                         -0.792 ns       -0.905 ns                 -0.310 ns
+setup endpoints missed                  1               1                         8
+hold WNS, fast                          -0.019 ns       +0.045 ns                 +0.040 ns
+slew / capacitance / fanout pins, slow  15 / 5 / 0      9 / 8 / 5                 15 / 12 / 0
+clock-pin slew, typical                 331.3 ps        324.8 ps                  334.3 ps
+port register skew, slow                0.291 ns        0.254 ns                  0.226 ns
+mean insertion, slow (clock report)     3.302 ns        2.393 ns                  2.698 ns
+register skew, slow (clock report)      0.751 ns        0.621 ns                  0.648 ns
+gated minus free branches, slow         -0.247 ns       +0.050 ns                 +0.041 ns
+power, IR drop VDD / VSS                88.1 mW, 0.11%  82.6 mW, 0.066% / 0.096%  82.9 mW, 0.139% / 0.114%
+placed cells, utilization               58,741, 59.1%   56,092, 57.7%             55,954, 57.8%
+DRC, LVS, routing, antennas             pass            pass                      pass
+======================================  ==============  ========================  ========================
+
+Second closure run (commit d57810d)
+-----------------------------------
+
+.. code-block:: text
+
+   post_route: round 1 routed at 8.196 ns: setup WNS 0.106 ns TNS 0.00 ns (slow), hold WNS 0.020 ns (slow) -0.097 ns (fast), 11 slew or capacitance violations
+   post_route: round 2 routed at 8.196 ns: setup WNS -3.000 ns TNS -509.76 ns (slow), hold WNS 0.149 ns (slow) 0.049 ns (fast), 44 slew or capacitance violations
+   fail setup/func/slow_1p08V_125C: -0.3095 ns (at least 0), u_delay.issue_index[9]_reg/Q to u_cancel.fetch[0]_reg/D; 8 of 19199 endpoints miss, by 1.444 ns in all
+   fail slew/func/slow_1p08V_125C: 15 pins over; worst place13685/A 2.757 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst u_pilot_store.macro_address[25]_reg/Q 433.3 fF (at most 300), fanout27194/X 404.4 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 334.3 ps (at most 150), u_mbist.stage_fold[298]_reg/CLK; 6 of 7680 pins over
+   note: antenna diodes count as capacitance, and not as fanout
+
+The run took 152 minutes and gave SIGNOFF FAIL with 26 checks passing. The
+self-test path of the first closure run is gone: the per-stage copies of the
+expected value met timing, and no self-test endpoint is among the misses.
+Fanout and the delay-line write data passed. Hold passed everywhere (worst
++0.040 ns, fast). Every own check passed except the clock report.
+
+The first post-route round made things worse. Global routing had inserted
+397 antenna diodes, and the repair counted them as fanout. It found 16
+nets over the limit of 8 and split them with ``sg13g2_buf_1`` cells. New
+nets carry no extracted parasitics, so the repair sized those buffers as if
+they had no wire. Routed, the buffers drove up to 1,200 um. The result was
+4 ns slews on the scan enable's branches, 400 fF loads, and the setup miss
+through ``fanout27098`` (1.03 ns slew) on the path from
+``u_delay.issue_index[9]_reg``. The sign-off command counts a diode as load
+capacitance and not as fanout. Since commit 1169561 the post-route and ECO
+repairs hold such nets. The same commit's extraction writes one SPEF per
+corner, scaled as sign-off scales it, because the flow had read the
+unscaled file at every corner.
+
+The clock-pin slew came from one leaf buffer of a self-test stage, left
+350 um from its six registers where the tree builder's topology put it.
+Since commit 203d007 the flow moves each leaf buffer that lies more than
+40 um from its sinks' centroid onto that centroid (158 on this run's
+placement). The register ``u_pilot_store.macro_address[25]_reg`` drives a
+placement buffer about 900 um away, and the capacitance on that net was not
+repaired in either post-route round. Its cause was not found.
+
+The clock report failed register skew (0.648 ns against 0.41 ns) and the
+macro branch lead (0.346 ns against 0.4 to 0.6 ns). The gated and free
+branches came within 0.041 ns of each other. Most of the skew sits inside
+the gated branches (0.648 ns), while the free branches spread 0.243 ns.
+
+Cell count by kind
+~~~~~~~~~~~~~~~~~~
+
+Standard cells of this run's databases, from ``make cell-count`` (macros and
+fill apart). The ECO's share of touched instances is counted against the
+routed total.
+
+====================  =======  ======  ======  =========  =======  ========  ======
+Kind                  synth    place   tree    gl. route  route    post-rt.  final
+====================  =======  ======  ======  =========  =======  ========  ======
+logic                 28,851   28,843  28,843  28,843     28,843   28,843    28,843
+scan flip-flops       7,680    7,680   7,680   7,680      7,680    7,680     7,680
+clock buffers         0        0       2,401   2,401      2,401    2,401     2,401
+clock gates           67       67      67      67         67       67        67
+hold cells            0        0       985     1,016      1,016    1,091     1,091
+repair buffers        0        6,749   6,945   7,621      7,621    7,655     7,655
+port buffers          0        543     543     543        543      543       543
+tie cells             2        7,168   7,168   7,168      7,168    7,168     7,168
+antenna diodes        0        0       0       397        465      506       506
+total                 36,600   51,050  54,632  55,736     55,804   55,954    55,954
+====================  =======  ======  ======  =========  =======  ========  ======
+
+The 7,166 tie cells that appear at placement tie the reset pins of the
+flip-flops without a reset, because every scan flip-flop of the kit has one.
