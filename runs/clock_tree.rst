@@ -69,3 +69,39 @@ pin made the tree grow from the west edge, which added levels. Both were
 dropped. The last but one row differs from the chosen one only in the
 gates, which it still leaves to the legalizer, so the routed run decides
 between them on the slew of the leaf nets.
+
+Leaf buffers moved to their sinks
+---------------------------------
+
+The second closure run (commit d57810d) failed clock-pin slew on six
+registers of one self-test stage (334.3 ps at typical). Their leaf buffer,
+``clkbuf_3_2__f_u_mbist.wide_stage[9].stage_clk``, stood at (1427, 1039) um,
+where the tree builder's topology put it, and its registers at about
+(1650, 705) um. Since commit 203d007 the flow moves every leaf buffer that
+lies more than 40 um from its sinks' centroid onto that centroid, before the
+buffers are legalized and locked. Branch buffers stay where they are.
+
+The pictures show the leaf wires of the tree stage of that run's placed
+database, before and after the move (red: a register more than 100 um from
+its leaf buffer). They are drawn by ``scripts/clock_leaves.tcl`` (STAGE=5_1_cts)
+and ``scripts/clock_leaves_picture.py``.
+
+.. image:: clock_leaves_before.png
+
+.. image:: clock_leaves_after.png
+
+=============================================  ============  ============
+Tree stage, placement estimate, slow corner    before        after
+=============================================  ============  ============
+leaf buffers moved                             0             158
+register pins over 100 um from their leaf      336           126
+register skew (clock report, macro branch)     0.505 ns      0.566 ns
+mean register insertion                        3.413 ns      3.404 ns
+gated minus free branches                      +0.047 ns     +0.051 ns
+worst register clock-pin slew, typical         137 ps        137 ps
+=============================================  ============  ============
+
+Moving the branch buffers as well (630 moves) raised the skew to 0.849 ns
+and left the gated branches 0.170 ns late, so that was dropped. The
+remaining long leaves belong to clusters whose registers lie far apart. The
+move has not yet been through routing and sign-off.
