@@ -64,9 +64,10 @@ global_route -start_incremental
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 release_nets $held
-# Skip buffer removal, which crashed in the first round on the closure
-# database (signal 11 in UnbufferMove) and would remove base cells
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes
+# Size only, as the post-route repair does
+# Buffer removal crashed on the closure database (signal 11 in UnbufferMove)
+# and rebuffering stopped on routes that the guides miss (RSZ-0074).
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_slack "repaired, new wires estimated"

@@ -38,7 +38,9 @@ global_route -start_incremental
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 release_nets $held
-repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
+# Size only: rebuffering builds each net's tree from the global routes, and
+# the guides read back miss some pins (RSZ-0074 on a self-test enable net)
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_slack "repaired, new wires estimated"
