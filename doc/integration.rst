@@ -155,7 +155,38 @@ drivers are not counted twice.
 ECO revision
 ------------
 
-ECO_SECTION
+The ECO revision is made by ``make eco`` from the routed base in up to
+three rounds at 8.196 ns. Each round times func, mbist and scan_shift at the
+three corners on a fresh extraction, sizes cells on the failing paths, adds
+hold cells where needed, places only the new and resized cells and routes
+only their nets. No register, clock cell, pin or grid shape moves, so the
+outline, the pins, the power grid, the clock tree and the scan chains of the
+base hold for the ECO revision too.
+
+``make touched`` writes the list of standard-cell instances that the ECO
+added, removed, resized or moved (``build/eco/touched_instances.txt``) and
+counts them against the base, fill cells left out. The trial on the second
+closure run's database touched 7 of 55,954 instances:
+
+.. table:: Instances touched by the ECO trial (runs: ECO trial on the
+   closure database)
+
+   =============  ========  ======================  ======================
+   instance       change    before                  after
+   =============  ========  ======================  ======================
+   place10895     resized   sg13g2_buf_1            sg13g2_buf_2
+   fanout27193    resized   sg13g2_buf_1            sg13g2_buf_2
+   hold27207      added                             sg13g2_dlygate4sd3_1
+   hold27208      added                             sg13g2_dlygate4sd3_1
+   hold27209      added                             sg13g2_dlygate4sd3_1
+   hold27210      added                             sg13g2_dlygate4sd3_1
+   ANTENNA_507    added                             sg13g2_antennanp
+   =============  ========  ======================  ======================
+
+On that database the ECO raised the worst setup slack at 8.196 ns from
+-0.624 ns to +0.050 ns at the slow corner in func and mbist, with hold at
++0.053 ns at the fast corner. Use the ECO revision's Liberty models, which
+are written at 8.196 ns, for a chip that runs the core at 122 MHz.
 
 Test
 ----

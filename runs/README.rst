@@ -41,6 +41,7 @@ Records
 - Clock tree: leaf placement, gated branches and insertion
 - Placer trial buffering
 - Routed base timed at 8.196 ns
+- ECO trial on the closure database
 
 - First placement of the RTL
 - Power grid: Metal5 straps over the logic

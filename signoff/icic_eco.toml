@@ -30,6 +30,10 @@ figure = "touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / $base_cells"
 max = 4.0
 
+# The workload runs the core clock at the ECO's period
+[power]
+workload = "test=workload,case=workload +period_ns=$core_period"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_512x64_model.sv"]
