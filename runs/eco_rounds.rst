@@ -53,4 +53,43 @@ cell was moved or resized.
 
 The flow's timing of the base equalled the sign-off command's to the
 picosecond (-0.624 ns, TNS -4.72 ns, hold +0.040 ns), so the ECO's own
-figures can be compared with sign-off directly. SIGNOFF_LINE
+figures can be compared with sign-off directly.
+
+The ECO database was then signed off in the trial's scratch build:
+
+.. code-block:: text
+
+   signoff run signoff/icic_eco.toml -j 6 -D base_cells=55954 --out build/signoff/icic_eco
+   PASS  frozen       4 of 4 items passed, 531 s
+   PASS  slack        63 of 63 items passed, 873 s
+   PASS  rtl          7 of 7 items passed, 2058 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: period_ns=8.196 setup_slack_ns=0.050342 hold_slack_ns=0.05333 touched_pct=0.01251
+   SIGNOFF FAIL icic_eco (not signed off): 23 passed; failed: gatesim, size, equiv, power, ir, clocks, electrical, record
+
+Setup and hold pass at 8.196 ns in every mode and corner, and the ECO
+netlist matches the frozen RTL (rtl). Electrical and clock-pin slew fail on
+the base's pins, unchanged. Size, equivalence and the gate simulation of
+the synthesized netlist stopped because the scratch build held no
+``build/flow/synth.v``. Power and IR refused the workload run, which ran
+the core clock at 8.51 ns; ``signoff/icic_eco.toml`` now passes the ECO
+period to that run. The command's touched share (0.0125%, 7 cells) equals
+``make touched``.
+
+The four checks that could not run were run again once the synthesized
+netlist was in place, with the workload at 8.196 ns:
+
+.. code-block:: text
+
+   signoff run signoff/icic_eco.toml --only size,equiv,power,ir -j 4 -D base_cells=55954 --out build/signoff/eco_rerun
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  equiv        6 of 6 items passed, 47 s
+   PASS  power        4 of 4 items passed, 376 s
+   PASS  ir           2 of 2 items passed, 744 s
+   figures: synth_cells=36600 power_mw=86.016
+
+At 122 MHz the block draws 86.0 mW (33.2 mW in the clock network), and the
+static drop is 0.144% on VDD and 0.119% on VSS. The ECO netlist is
+equivalent to the synthesized netlist and matches the frozen RTL. Gate
+simulation and the record were not run again. None of this is a whole
+``make signoff`` of the ECO revision.

@@ -17,7 +17,7 @@ The picture is of the second closure run (commit d57810d). The die is 2.90 x 1.8
 the four macro rows of the floorplan, the datapath in the center band and
 the crossing bus over the west gap.
 
-**The block is not signed off, in neither revision.** The last whole
+**The block is not signed off in either revision.** The last whole
 sign-off run, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
 d57810d (the second closure run, 152 minutes), ended in SIGNOFF FAIL with 26
 checks passing: electrical failed, and setup and clock-pin slew stayed open.
@@ -25,16 +25,28 @@ Its misses stand in `signoff/pending`, and `runs/signoff.csv` is recorded
 from it. Commits 1169561 and 203d007 fix the causes that run showed (runs:
 closure runs). A whole run of commit 1169561 stopped in its first
 post-route round on a repair error (RSZ-0074 in rebuffering), which commit
-725b0a4 avoids by sizing only. That stage was run again on the same routed
-database and was still in detailed routing when this README was written,
-so none of the fixes since d57810d has been through sign-off.
+725b0a4 avoids by sizing only. That stage, run again on the same routed
+database, ended its second round at +0.140 ns setup at 8.196 ns and
++0.051 ns hold on the flow's own timing, with 17 slew or capacitance
+violations left (against -3.000 ns and 44 on d57810d). The sign-off
+command's slack, clock and electrical checks on that database (not a whole
+run) pass setup and hold at 8.51 ns in every mode and corner (+0.688 ns,
++0.052 ns) and leave clock-pin slew (the far leaf buffer, moved only since
+203d007) and the pilot store's address nets open.
 
 The 122 MHz revision is built by `make eco` on the routed base. Its trial on
 the routed database of the second closure run (three rounds, 7 of 55,954
 instances touched) was signed off with `signoff run signoff/icic_eco.toml`:
 setup and hold pass at 8.196 ns in every mode and corner, and the frozen
-check passes (logic, pins, outline, clock tree). ECO_VERDICT (runs: ECO
-trial on the closure database).
+check passes (logic, pins, outline, clock tree). The verdict was SIGNOFF
+FAIL with 23 checks passing: electrical and clock-pin slew fail on the
+base's own pins, which the ECO does not touch; size, equivalence and gate
+simulation could not run because the trial's scratch build lacked the
+synthesized netlist; power and IR refused a workload run at 8.51 ns; and
+runs/signoff.csv has no row for icic_eco yet. Run again with the netlist in
+place and the workload at 8.196 ns, size, equivalence, power (86.0 mW) and
+IR drop (0.144% VDD, 0.119% VSS) pass (runs: ECO trial on the closure
+database).
 
 ## Targets and results
 
@@ -46,7 +58,7 @@ parasitics with 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base revision | 117.5 MHz (8.51 ns) | **missed**: -0.310 ns on 8 endpoints (TNS -1.44 ns) at slow in func and mbist, all from `u_delay.issue_index[9]_reg` through a buffer added by the post-route repair; typical and fast met | second closure run, sign-off slack |
+| core clock, base revision | 117.5 MHz (8.51 ns) | **missed** in the last whole run: -0.310 ns on 8 endpoints (TNS -1.44 ns) at slow in func and mbist, all from `u_delay.issue_index[9]_reg` through a buffer added by the post-route repair. Met (+0.688 ns, hold +0.052 ns, every mode and corner) after the post-route fixes, in a partial sign-off of commit 725b0a4's post-route stage on the routed database of 1169561 | second closure run, sign-off slack; partial run (runs: closure runs) |
 | core clock, routed base at 8.196 ns | ECO's starting point | -0.624 ns, one group of 12 endpoints (u_cancel), TNS -4.72 ns; hold met | sign-off `--only slack -D core_period=8.196` on that database (runs: routed base timed at 8.196 ns) |
 | core clock, ECO revision | 122 MHz (8.196 ns) | met on the ECO trial: +0.050 ns at slow in func and mbist, hold +0.053 ns at fast; sign-off slack passes 63 of 63 items | `make eco` on the second closure run's database; `signoff run signoff/icic_eco.toml` |
 | ECO touched instances | at most 4% of the base's standard cells | 7 of 55,954 (0.01%): two buffers resized, four hold cells and one antenna diode added; no register or clock cell moved | `make touched`; sign-off, frozen |
