@@ -260,6 +260,25 @@ signoff-eco: eco-gds eco-views touched
 	done; \
 	exit $$status
 
+# The kit's extra DRC rules on the delivered GDS of each revision
+# They take about 50 minutes on this die, so they run outside make signoff,
+# once on each GDS. The configuration is each revision's own with the extra
+# rules switched on, written to the build folder; the results are in
+# build/signoff/icic_extra_rules and build/signoff/icic_eco_extra_rules.
+.PHONY: extra-drc eco-extra-drc
+extra-drc: gds
+	@mkdir -p build/extra_drc
+	{ echo 'name = "icic_extra_rules"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > build/extra_drc/icic_extra_rules.toml
+	grep -qx 'extra_rules = true' build/extra_drc/icic_extra_rules.toml
+	signoff run build/extra_drc/icic_extra_rules.toml --only drc 2>&1 | tee build/extra_drc/icic.log
+
+eco-extra-drc: eco-gds
+	@mkdir -p build/extra_drc
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^name = "icic_eco"$$/name = "icic_eco_extra_rules"/' $(ECO_CONFIG) > build/extra_drc/icic_eco_extra_rules.toml
+	grep -qx 'extra_rules = true' build/extra_drc/icic_eco_extra_rules.toml
+	grep -qx 'name = "icic_eco_extra_rules"' build/extra_drc/icic_eco_extra_rules.toml
+	signoff run build/extra_drc/icic_eco_extra_rules.toml --only drc -D base_cells=$$(cat $(ECO)/base_cells.txt) 2>&1 | tee build/extra_drc/icic_eco.log
+
 # Scan shift through every chain of the final netlist
 scan-sim: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
 	@mkdir -p $(LOGS)

@@ -64,6 +64,8 @@ global_route -start_incremental
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 release_nets $held
+# Registers keep their cells: the clock tree and its sinks are frozen
+upsize_electrical_drivers 1
 # Size only, as the post-route repair does
 # Buffer removal crashed on the closure database (signal 11 in UnbufferMove)
 # and rebuffering stopped on routes that the guides miss (RSZ-0074).

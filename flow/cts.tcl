@@ -135,6 +135,7 @@ legalize_around_clock_buffers {clkbuf_* delaybuf_* clkload*} sg13g2_slgcp_1
 set ::clock_tree_built 1
 read_constraints $repair_period
 set ::gate_clock_pins [dict create]
+set ::gate_paths [dict create]
 proc branch_arrivals {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -151,7 +152,10 @@ proc branch_arrivals {} {
       set step_inst [sta::sta_to_db_inst [$step instance]]
       if {$step_inst ne "NULL" && [[$step_inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         set gate [$step_inst getName]
-        if {[string match */CLK [get_full_name $step]]} { dict set ::gate_clock_pins $gate $step }
+        if {[string match */CLK [get_full_name $step]]} {
+          dict set ::gate_clock_pins $gate $step
+          if {![dict exists $::gate_paths $gate]} { dict set ::gate_paths $gate [$path pins] }
+        }
       }
     }
     set arrival [expr {[$path arrival] * 1e9}]
@@ -194,6 +198,107 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {$early == 0} break
 }
 puts "cts: $inserted delay cells in front of clock gates"
+
+# Hoist the late gated branches
+# The tree builder put its own delay buffers in front of some clock gates
+# and hung others deep in the tree, so their registers arrived up to 0.38 ns
+# after the free branches (register skew 0.566 ns on the estimate, 0.648 ns
+# routed), while each gate's own registers lay within 0.05 ns. Each gate
+# whose registers arrive later than the free branches by more than the
+# tolerance takes its clock from the buffer upstream on its clock path whose
+# output arrives earlier by the amount that comes nearest the excess, if that
+# buffer lies within the hoist distance and has room under the fanout limit.
+# A buffer left with no load is removed. The arrivals are measured again
+# after each pass.
+proc pin_arrival {pin} {
+  return [expr {[[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival] * 1e9}]
+}
+proc clock_path_buffer {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL"} { return NULL }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf|dlygate4sd[0-9])_[0-9]+$} $master]} { return NULL }
+  return $inst
+}
+set hoisted 0
+set removed 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set ::gate_paths [dict create]
+  lassign [branch_arrivals] free_mean gate_means
+  set late 0
+  set moved_now 0
+  # Buffers removed in this pass end the use of the paths through them
+  set path_insts [dict create]
+  dict for {gate pins} $::gate_paths {
+    dict set path_insts $gate [lmap pin $pins { get_full_name [$pin instance] }]
+  }
+  set removed_now {}
+  dict for {gate mean} $gate_means {
+    set excess [expr {$mean - $free_mean}]
+    if {$excess <= $clock_hoist_tolerance} continue
+    incr late
+    set stale 0
+    foreach name [dict get $path_insts $gate] { if {$name in $removed_now} { set stale 1 } }
+    if {$stale} continue
+    set gate_inst [$block findInst $gate]
+    set clock_iterm [$gate_inst findITerm CLK]
+    # Driver pins on the gate's clock path, nearest first, through buffers only
+    set pins [dict get $::gate_paths $gate]
+    if {[pin_arrival [lindex $pins 0]] > [pin_arrival [lindex $pins end]]} { set pins [lreverse $pins] }
+    set at [lsearch -exact [lmap pin $pins { get_full_name $pin }] [get_full_name [dict get $::gate_clock_pins $gate]]]
+    set drivers {}
+    for {set i [expr {$at - 1}]} {$i >= 0} {incr i -1} {
+      set pin [lindex $pins $i]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [clock_path_buffer $pin]
+      if {$inst eq "NULL"} break
+      lappend drivers [list $pin $inst]
+    }
+    if {[llength $drivers] < 2} continue
+    set arrival_of [pin_arrival [lindex $drivers 0 0]]
+    lassign [$gate_inst getLocation] gate_x gate_y
+    set best ""
+    foreach entry [lrange $drivers 1 end] {
+      lassign $entry pin inst
+      set gain [expr {$arrival_of - [pin_arrival $pin]}]
+      lassign [$inst getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $clock_hoist_distance * 1000} continue
+      set net [[$inst findITerm X] getNet]
+      set loads 0
+      foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads >= $fanout_limit} continue
+      if {$gain > $excess + $clock_hoist_tolerance} continue
+      if {$best eq "" || abs($gain - $excess) < abs([lindex $best 2] - $excess)} { set best [list $inst $net $gain] }
+    }
+    if {$best eq "" || [lindex $best 2] < $clock_hoist_tolerance} continue
+    lassign $best inst net gain
+    set old_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    incr hoisted
+    incr moved_now
+    puts [format "cts: %s late by %.3f ns, clock taken from %s, %.3f ns earlier" $gate $excess [$inst getName] $gain]
+    # Remove the buffers that no longer drive anything
+    while {$old_net ne "NULL"} {
+      set loads 0
+      set driver NULL
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$loads > 0 || $driver eq "NULL"} break
+      set upstream [[$driver findITerm A] getNet]
+      lappend removed_now [string map {\\ {}} [$driver getName]]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      incr removed
+      set old_net $upstream
+    }
+  }
+  puts [format "cts: hoist pass %d, free branches at %.3f ns, %d of %d gated branches late by more than %.2f ns, %d hoisted" \
+    $pass $free_mean $late [dict size $gate_means] $clock_hoist_tolerance $moved_now]
+  if {$moved_now == 0} break
+}
+puts "cts: $hoisted clock gates hoisted, $removed buffers left without load removed"
 legalize_around_clock_buffers {clkbuf_gate_delay_*}
 global_connect
 write_db $build_dir/5_1_cts.odb

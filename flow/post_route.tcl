@@ -38,6 +38,7 @@ global_route -start_incremental
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 release_nets $held
+upsize_electrical_drivers
 # Size only: rebuffering builds each net's tree from the global routes, and
 # the guides read back miss some pins (RSZ-0074 on a self-test enable net)
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes

@@ -118,9 +118,13 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set gated_branch_tolerance 0.08
+# Farthest upstream buffer that a late clock gate may take its clock from,
+# um, and the lateness behind the free branches that it may keep, ns
+set clock_hoist_distance 600
+set clock_hoist_tolerance 0.08
 set clock_split_buffer sg13g2_buf_8
 set clock_buffer_reach 40.0
-set macro_clock_lead 0.5
+set macro_clock_lead 0.6
 # Delay cells for the macro branch, with their rough slow-corner delay in ns
 set macro_delay_cells {{sg13g2_buf_2 0.12} {sg13g2_dlygate4sd1_1 0.35} {sg13g2_dlygate4sd3_1 0.75}}
 

@@ -276,3 +276,72 @@ proc route_touched_nets {before {guides ""}} {
   }
   return [llength $nets]
 }
+
+# Pins that break a slew or capacitance limit at any corner, by name
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} { lappend pins $name }
+    }
+  }
+  return $pins
+}
+
+# Size up the drivers of the pins that still break a slew or capacitance limit
+# On the extraction, the repair finds no parasitics for the wires that it
+# would add (EST-0027) and leaves single-strength registers and buffers on
+# long routed nets: u_pilot_store.macro_address[25]_reg drove 456 fF, with
+# 2.9 ns of slew at its far load, against 300 fF and 2.5 ns. Each driver
+# of such a pin takes the next stronger cell of its own family, and the
+# limits are checked again on the extraction, up to three steps. Clock
+# cells, cells held from use and, when told, sequential cells stay as they are.
+proc upsize_electrical_drivers {{keep_sequential 0}} {
+  global dont_use_cells
+  set block [ord::get_db_block]
+  set sized {}
+  for {set step 0} {$step < 3} {incr step} {
+    set drivers [dict create]
+    foreach name [electrical_violators] {
+      # The database escapes the brackets of instance names, not of pin names
+      set slash [string last / $name]
+      if {$slash < 0} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {![$iterm isOutputSignal]} {
+        set iterm NULL
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set iterm $other } }
+        if {$iterm eq "NULL"} continue
+      }
+      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+    set changed 0
+    dict for {inst_name inst} $drivers {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ($keep_sequential && [$master isSequential])} continue
+      if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family strength]} continue
+      set next ""
+      foreach cell [get_lib_cells -quiet */${family}_*] {
+        set cell_name [get_name $cell]
+        if {![regexp {_([0-9]+)$} $cell_name -> candidate] || $cell_name ne "${family}_$candidate"} continue
+        if {$candidate <= $strength || $cell_name in $dont_use_cells} continue
+        if {$next eq "" || $candidate < [lindex $next 1]} { set next [list $cell_name $candidate] }
+      }
+      if {$next eq ""} continue
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */[lindex $next 0]] 0]
+      lappend sized [list $inst_name [$master getName] [lindex $next 0]]
+      incr changed
+    }
+    if {!$changed} break
+  }
+  foreach entry $sized { puts "repair: sized up [lindex $entry 0] from [lindex $entry 1] to [lindex $entry 2]" }
+  puts "repair: [llength $sized] drivers of slew or capacitance violators sized up, [llength [electrical_violators]] violators left"
+  return $sized
+}
