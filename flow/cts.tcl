@@ -87,6 +87,60 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "cts: $split buffers split clock nets over the fanout limit"
 
+# Split leaf nets whose registers lie far apart
+# Small gated trees of the self-test stages got leaf buffers whose four
+# registers lay up to 840 um apart, so that no buffer position served them
+# all: 150.4 ps of clock-pin slew at u_mbist.stage_fold[126]_reg on the run
+# of commit e5cf243. The registers of each leaf net whose span (half the
+# perimeter of their box) exceeds the limit are split in halves across the
+# longer side until each group spans at most the group limit, and each group
+# gets a buffer of its own at its centroid.
+proc split_by_span {sinks limit} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $limit} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_span [lrange $sorted $half end] $limit]]
+}
+set spread_nets 0
+set spread_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match $scan_cell_pattern [[[$iterm getInst] getMaster] getName]]} { set registers_only 0 }
+    lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  if {!$registers_only || [llength $sinks] < 2} continue
+  set groups [split_by_span $sinks [expr {round($clock_leaf_span * 1000)}]]
+  if {[llength $groups] < 2} continue
+  set groups [split_by_span $sinks [expr {round($clock_group_span * 1000)}]]
+  incr spread_nets
+  foreach group $groups {
+    set names {}
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $clock_split_buffer -net [$net getName] -load_pins [get_pins $names] \
+      -buffer_name clkbuf_spread_$spread_buffers -net_name clknet_spread_$spread_buffers \
+      -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+    incr spread_buffers
+  }
+}
+puts "cts: $spread_nets leaf nets split by position with $spread_buffers buffers"
+
 # Move leaf buffers to their sinks
 # The tree builder left some leaf buffers up to 400 um from the registers
 # they drive, across a macro edge, and their routed leaf nets gave 330 ps

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # tree, and its own small tree is built next.
 set port_net [[find_port core_clk] getNet]
 set macro_net [odb::dbNet_create $block core_clk_macro]
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_macro_root]
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_root_buffer] clkbuf_macro_root]
 set port_box [[lindex [[find_port core_clk] getBPins] 0] getBBox]
 $macro_root setLocation [expr {[$port_box xMax] + 4000}] [$port_box yMin]
 $macro_root setPlacementStatus PLACED

@@ -124,9 +124,20 @@ set clock_hoist_distance 600
 set clock_hoist_tolerance 0.08
 set clock_split_buffer sg13g2_buf_8
 set clock_buffer_reach 40.0
-set macro_clock_lead 0.6
+# Span (half perimeter, um) of a leaf net's registers above which the net is
+# split, and the span of each group after the split
+set clock_leaf_span 300
+set clock_group_span 120
+# Lead of the macro branch on the placement estimate, ns. On the run of
+# commit e5cf243 the routed lead came 0.16, 0.11 and 0.08 ns below the
+# estimate at the slow, typical and fast corners (0.262, 0.165 and 0.111 ns
+# extracted), and the budget's windows at typical and fast then ask for at
+# least 0.48 ns routed at slow, so the aim is about 0.7 ns on the estimate.
+# A root of single strength 8 with one delay cell came nearest it (0.713 ns).
+set macro_clock_lead 0.7
+set macro_root_buffer sg13g2_buf_8
 # Delay cells for the macro branch, with their rough slow-corner delay in ns
-set macro_delay_cells {{sg13g2_buf_2 0.12} {sg13g2_dlygate4sd1_1 0.35} {sg13g2_dlygate4sd3_1 0.75}}
+set macro_delay_cells {{sg13g2_buf_1 0.06} {sg13g2_buf_2 0.12} {sg13g2_dlygate4sd1_1 0.35} {sg13g2_dlygate4sd3_1 0.75}}
 
 # Timing repair after the clock trees
 set hold_margin 0.05

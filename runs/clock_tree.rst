@@ -105,3 +105,42 @@ Moving the branch buffers as well (630 moves) raised the skew to 0.849 ns
 and left the gated branches 0.170 ns late, so that was dropped. The
 remaining long leaves belong to clusters whose registers lie far apart. The
 move has not yet been through routing and sign-off.
+
+Late gated branches hoisted
+---------------------------
+
+On the placed database of commit e5cf243 the tree stage gave 0.566 ns of
+register skew at the slow corner on the placement estimate. Each gate's own
+registers lay within 0.05 ns of each other, but the gates' means spread from
+3.30 to 3.75 ns against 3.37 ns for the free branches. The tree builder's
+own latency balancing had put chains of delay buffers (``delaybuf_*``) in
+front of some gates, and hung others several levels deep; none was early,
+so the balancing step for early gates added nothing. The latest,
+``u_mbist.wide_stage[8].u_gate``, came 0.39 ns after the free branches.
+
+Since commit 77c5f68, each gate whose registers arrive more than 0.08 ns
+after the free branches takes its clock from the buffer upstream on its own
+clock path whose output arrives earlier by the amount nearest the excess,
+if that buffer lies within 600 um and drives fewer than 8 pins; a buffer
+left without load is removed, and the arrivals are measured again, three
+passes. The macro branch is aimed at a lead of 0.6 ns instead of 0.5 ns,
+because the lead fell by about 0.13 ns from the tree stage to the routed
+database in both closure runs (0.48 to 0.357 and 0.346 ns).
+
+Trials on that placed database, through the macro branch and the repair
+after the trees, clock report on the placement estimate:
+
+=============================================  ==========  ==========  ==========
+Tree stage (slow corner unless stated)         as built    hoist 400   hoist 600
+=============================================  ==========  ==========  ==========
+gates hoisted, buffers removed                 0, 0        32, 11      39, 14
+register skew, slow                            0.566 ns    0.461 ns    0.381 ns
+register skew, typical / fast                  --          --          0.275 / 0.197 ns
+latest register                                3.773 ns    3.669 ns    3.588 ns
+gated minus free branches                      +0.051 ns   +0.012 ns   +0.008 ns
+setup WNS at 8.196 ns after the tree repair    -0.313 ns   -0.250 ns   -0.157 ns
+=============================================  ==========  ==========  ==========
+
+A tolerance of 0.05 ns instead of 0.08 ns hoisted as many gates and left
+the skew at 0.381 ns, so it was not kept. The hoist has not yet been
+through routing; the routed figures are in the closure record.
