@@ -5,6 +5,8 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 BUILD := build/flow
+# The base build folder, also when BUILD names the ECO's
+BASE_BUILD := build/flow
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 SIGNOFF_CONFIG ?= signoff/icic.toml
@@ -330,8 +332,10 @@ check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same targets on the routed database
+# The floorplan and first placement are the base's, which the ECO keeps.
 check-layout: $(BUILD)/6_final.odb
-	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_layout.log
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_FLOORPLAN_DB=$(BASE_BUILD)/2_floorplan.odb CHECK_FIRST_DB=$(BASE_BUILD)/4_1_global_place.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_layout.log
 
 check-floorplan-fault: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/rotate_macro.tcl > $(LOGS)/rotate_macro.log 2>&1

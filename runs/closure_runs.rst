@@ -1,7 +1,7 @@
 Closure runs after the self-test change
 =======================================
 
-Three whole runs, ``make signoff SIGNOFF_ARGS=--record`` each in a clean
+Whole runs, ``make signoff SIGNOFF_ARGS=--record`` each in a clean
 clone, carried the self-test change and the closure fixes. The first, on commit
 478ee64, ran through to the own checks in 125 minutes. Its misses led to
 commit 05c5a12. Its run was stopped in the second repair round after
@@ -192,3 +192,64 @@ Setup and hold now pass at 8.51 ns in every mode and corner (+0.688 ns and
 still had (the move of commit 203d007 came after it). The electrical misses
 left are the pilot store's macro address registers, which drive placement
 buffers up to 900 um away, and A_DIN[22] of the south delay-line macro.
+
+Run of commit e5cf243
+---------------------
+
+The fourth whole run, of commit e5cf243 (leaf buffers moved to their sinks,
+post-route repair sizing cells only), ran through both revisions in a clean
+clone. The base:
+
+.. code-block:: text
+
+   post_route: round 2 routed at 8.196 ns: setup WNS 0.098 ns TNS 0.00 ns (slow), hold WNS 0.151 ns (slow) 0.034 ns (fast), 13 slew or capacitance violations
+   OPEN  electrical   16 of 28 items passed, 180 s
+         fail slew/func/slow_1p08V_125C: 6 pins over; worst _54349_/A 2.586 ns (at most 2.507), _54362_/A 2.586 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 7 pins over; worst delay_bist_word[31]_reg/Q 408.2 fF (at most 300), u_pilot_store.macro_address[19]_reg/Q 393.1 fF (at most 300)
+   PASS  slack        63 of 63 items passed, 182 s
+   OPEN  clocks       21 of 24 items passed, 405 s
+         fail slew/func/typ_1p20V_25C: 150.37 ps (at most 150), u_mbist.stage_fold[126]_reg/CLK; 1 of 7680 pins over
+   figures: ... power_mw=82.905 period_ns=8.51 setup_slack_ns=0.52653 hold_slack_ns=0.050555 ...
+   SIGNOFF OPEN icic (not signed off): 27 passed; open: clocks, electrical
+
+Every other check passed, and every own check but the clock report
+(register skew 0.692 / 0.434 / 0.296 ns and macro branch lead 0.262 /
+0.165 / 0.111 ns at slow / typical / fast, extracted). The leaf-buffer move
+took the clock-pin slew from 334.3 ps on six pins to 150.37 ps on one.
+
+Diagnosis and fixes, in commits 77c5f68 and 7d67e16:
+
+- Capacitance and slew. The seven capacitance pins are single-strength
+  registers and placement buffers that drive long routed nets (the
+  register ``u_pilot_store.macro_address[25]_reg`` of the run before sits
+  at (828, 1278) um and drives ``A_ADDR[7]`` of its macro at about
+  (1427, 1614) um through a placement buffer beside the pin), and the slew
+  pins are their far loads. The post-route repair reported the violations
+  but changed nothing: it would buffer them, and it finds no parasitics for
+  the new wires (EST-0027). The post-route rounds now size up the driver of
+  each remaining violator to the next strength of its family, checked again
+  on the extraction. On this run's routed database it sized seven cells and
+  left no violator.
+- Clock-pin slew. The one pin over belongs to a leaf net of a self-test
+  stage whose four registers lay 835 um apart, with the leaf buffer moved
+  to their centroid. Leaf nets whose registers span more than 300 um are
+  now split by position into groups of at most 120 um, each behind its own
+  buffer (seven nets, 19 buffers on this placement).
+- Register skew. The gated branches behind CTS delay chains arrived up to
+  0.46 ns after the free branches on the extraction (0.39 ns on the
+  estimate). Late gates are now hoisted up their clock paths (see the clock
+  tree record): 0.566 to 0.381 ns on this placement's estimate. The
+  extraction adds to the skew (0.566 ns estimated against 0.692 ns routed,
+  because the estimate slows the free branches' long wires more than the
+  delay cells), so the routed figure is expected above the budget of 0.41
+  ns at slow.
+- Macro branch lead. It fell from the estimate to the extraction by 0.16,
+  0.11 and 0.08 ns at slow, typical and fast, below the budget at all three.
+  The branch now aims at 0.7 ns on the estimate with a strength-8 root
+  (0.674, 0.434 and 0.298 ns on the estimate, against windows of 0.40 to
+  0.60, 0.28 to 0.45 and 0.20 to 0.35 ns).
+
+The routed base met 8.196 ns already (setup +0.213 ns at slow in every
+mode, hold +0.051 ns at fast), because the flow repairs at the ECO period.
+The ECO's three rounds found nothing to repair: 0 of 55,942 instances
+touched.
