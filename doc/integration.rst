@@ -45,20 +45,22 @@ pins ``VDD`` and ``VSS``. Connect them from TopMetal2 with vias along their
 length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
-.. table:: Static IR drop inside the block, fed at every strap (second
-   closure run, commit d57810d)
+.. table:: Static IR drop inside the block, fed at every strap (sign-off,
+   RUNREF)
 
-   ======  =========  =========  ==========================
-   rail    drop       limit      worst instance
-   ======  =========  =========  ==========================
-   VDD     0.139 %    3 %        hold27075 (988.5, 1799.0)
-   VSS     0.114 %    3 %        hold25820 (954.4, 1803.3)
-   ======  =========  =========  ==========================
+   ========  ======  =========  =========  ===========================
+   revision  rail    drop       limit      worst instance
+   ========  ======  =========  =========  ===========================
+   base      VDD     0.139 %    3 %        input16033 (990.7, 1799.5)
+   base      VSS     0.116 %    3 %        hold25440 (950.1, 1803.3)
+   ECO       VDD     ECOVDD     3 %        the same region
+   ECO       VSS     ECOVSS     3 %        the same region
+   ========  ======  =========  =========  ===========================
 
 The chip's own grid adds to these figures, so the chip's share of the drop
-must leave room for the block's. The block draws 82.9 mW in the
-specification's workload at the typical corner, 32.0 mW of it in the clock
-network.
+must leave room for the block's. The base revision draws 82.5 mW in the
+specification's workload at the typical corner and 8.51 ns, 31.7 mW of it
+in the clock network; the ECO revision draws ECOPOWER mW at 8.196 ns.
 
 Clocks
 ------
@@ -69,25 +71,26 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, second closure run, commit d57810d)
+   clock-report, RUNREF)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
-   core_clk mean insertion             2.698 ns   1.830 ns   1.341 ns
-   core_clk register skew              0.648 ns   0.421 ns   0.318 ns
-   core_clk port registers, skew       0.157 ns   0.121 ns   0.103 ns
-   core_clk macro clock pins, mean     2.352 ns   1.609 ns   1.195 ns
-   macro branch lead                   0.346 ns   0.220 ns   0.147 ns
-   hclk mean insertion                 0.723 ns   0.471 ns   0.317 ns
-   hclk register skew                  0.036 ns   0.024 ns   0.021 ns
+   core_clk mean insertion             2.858 ns   1.828 ns   1.258 ns
+   core_clk register skew              0.589 ns   0.394 ns   0.277 ns
+   core_clk port registers, skew       0.155 ns   0.115 ns   0.094 ns
+   core_clk macro clock pins, mean     2.286 ns   1.462 ns   1.009 ns
+   macro branch lead                   0.572 ns   0.366 ns   0.249 ns
+   hclk mean insertion                 0.745 ns   0.468 ns   0.303 ns
+   hclk register skew                  0.036 ns   0.023 ns   0.018 ns
    ==================================  =========  =========  =========
 
-The register skew and the macro branch lead lie outside the specification's
-clock budget on this database (0.41 ns and 0.4 to 0.6 ns at slow). The 14
-macros hang on a branch of their own that arrives earlier than the
-registers, which widens the macro read paths and covers most of the hold
-time at the macro inputs.
+The register skew lies outside the specification's clock budget (0.41,
+0.30 and 0.25 ns); every other figure lies inside it. The worst clock-pin
+slew is 145.3 ps at the typical corner (limit 150 ps), and the sign-off
+command's port-register skew is 0.246 ns at slow. The 14 macros hang on a
+branch of their own that arrives earlier than the registers, which widens
+the macro read paths and covers most of the hold time at the macro inputs.
 
 Port timing
 -----------
@@ -104,16 +107,15 @@ a fresh OpenROAD session, instantiates ``icic`` as a black box on a
 one-instance top and times it against the hand-off SDC of the functional
 mode.
 
-.. table:: Port slack of the black box in the functional mode at 8.51 ns
-   (make views and views-check of commit 1169561 on the routed database of
-   the second closure run, commit d57810d)
+.. table:: Port slack of the base revision's black box in the functional
+   mode at 8.51 ns (make views-check, RUNREF)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
    ======  ==========  ==========  ================
-   slow    +1.326 ns   +0.757 ns   601 of 620
-   typ     +2.654 ns   +0.434 ns   601 of 620
-   fast    +3.263 ns   +0.243 ns   601 of 620
+   slow    +1.549 ns   +0.732 ns   601 of 620
+   typ     +2.686 ns   +0.421 ns   601 of 620
+   fast    +3.258 ns   +0.255 ns   601 of 620
    ======  ==========  ==========  ================
 
 Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
@@ -165,29 +167,21 @@ base hold for the ECO revision too.
 
 ``make touched`` writes the list of standard-cell instances that the ECO
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
-counts them against the base, fill cells left out. The trial on the second
-closure run's database touched 7 of 55,954 instances:
+counts them against the base, fill cells left out.
 
-.. table:: Instances touched by the ECO trial (runs: ECO trial on the
-   closure database)
+On RUNREF the routed base already met 8.196 ns in every mode and corner
+(setup +0.019 ns at slow in func and mbist, hold +0.004 ns at fast), because
+the flow repairs the base at the ECO's period. Each of the three ECO rounds
+found nothing to repair and passed the database through, so the ECO
+revision's database is the base's: 0 of 55,710 standard-cell instances
+touched, and the list is empty. The ECO revision differs from the base in
+its constraints and models, which are written at 8.196 ns. Use the ECO
+revision's Liberty models for a chip that runs the core at 122 MHz.
 
-   =============  ========  ======================  ======================
-   instance       change    before                  after
-   =============  ========  ======================  ======================
-   place10895     resized   sg13g2_buf_1            sg13g2_buf_2
-   fanout27193    resized   sg13g2_buf_1            sg13g2_buf_2
-   hold27207      added                             sg13g2_dlygate4sd3_1
-   hold27208      added                             sg13g2_dlygate4sd3_1
-   hold27209      added                             sg13g2_dlygate4sd3_1
-   hold27210      added                             sg13g2_dlygate4sd3_1
-   ANTENNA_507    added                             sg13g2_antennanp
-   =============  ========  ======================  ======================
-
-On that database the ECO raised the worst setup slack at 8.196 ns from
--0.624 ns to +0.050 ns at the slow corner in func and mbist, with hold at
-+0.053 ns at the fast corner. At 122 MHz the block draws 86.0 mW, and the
-static drop is 0.144% on VDD and 0.119% on VSS. Use the ECO revision's Liberty models, which
-are written at 8.196 ns, for a chip that runs the core at 122 MHz.
+An earlier trial of the ECO on the routed database of commit d57810d,
+which missed 8.196 ns by 0.624 ns, touched 7 of 55,954 instances (two
+buffers resized, four hold cells and one antenna diode added) and reached
++0.050 ns (runs: ECO trial on the closure database).
 
 Test
 ----
@@ -214,8 +208,11 @@ Known limitations
   until the next frame.
 - In ISDB-T, the pilot signs are generated from one band-wide sequence. The
   per-segment starting states of ARIB STD-B31 were not compared with it.
-- The base revision is not signed off. The open items and their figures are
-  listed in the README.
+- The clock tree's register skew lies outside the specification's clock
+  budget (0.589 ns at slow against 0.41 ns). The sign-off checks of setup
+  and hold, which count the skew, pass in both revisions.
+- Hold at the fast corner passes by 4 ps on one scan path
+  (``u_mbist.stage_fold[189]_reg/SCD``), under the flow's own margin of 50 ps.
 
 Hierarchy
 ---------

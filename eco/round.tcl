@@ -32,19 +32,6 @@ proc report_slack {when} {
 report_slack "start"
 report_checks -path_delay max -group_path_count 20 -format end -scene slow > $eco_dir/round_${round}_paths_before.rpt
 
-# Pass a database that already meets every check through unchanged
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [regexp -all -line {VIOLATED} [utl::teeStringEnd]]
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
-  file copy -force $::env(ECO_GUIDES) $eco_dir/round_${round}.guide
-  write_def [file rootname $::env(ECO_OUTPUT)].def
-  write_verilog -remove_cells [list {*}$fill_cells] [file rootname $::env(ECO_OUTPUT)].v
-  puts "eco: round $round found nothing to repair, database passed through"
-  exit 0
-}
-
 # Keep every register and clock cell as it is
 # The clock tree and its sinks are frozen, so no flip-flop may be resized and
 # the repair leaves clock nets alone. Every cell that the repair does not

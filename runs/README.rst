@@ -22,6 +22,8 @@ CI, commit cda5e70, 8.196 ns    setup repair      -2.169      -296.98       -0.1
 closure run 1, commit 478ee64   sign-off          -0.905      -0.91         +0.045        0         0      2,981,687
 closure run 2, commit d57810d   sign-off          -0.310      -1.44         +0.040        0         0      2,985,604
 closure run 2 at 8.196 ns       sign-off          -0.624      -4.72         +0.040        0         0      2,985,604
+closure run 3, commit e5cf243   sign-off          +0.527      0.00          +0.051        0         0      2,986,279
+closure run 4, commit 7d67e16   sign-off          +0.333      0.00          +0.004        0         0      2,982,665
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,

@@ -142,5 +142,14 @@ setup WNS at 8.196 ns after the tree repair    -0.313 ns   -0.250 ns   -0.157 ns
 =============================================  ==========  ==========  ==========
 
 A tolerance of 0.05 ns instead of 0.08 ns hoisted as many gates and left
-the skew at 0.381 ns, so it was not kept. The hoist has not yet been
-through routing; the routed figures are in the closure record.
+the skew at 0.381 ns, so it was not kept.
+
+Routed, on the run of commit 7d67e16 (clock report on the extraction),
+register skew was 0.589 / 0.394 / 0.277 ns at slow / typical / fast against
+0.692 / 0.434 / 0.296 ns without the hoist (run of commit e5cf243), and the
+macro lead 0.572 / 0.366 / 0.249 ns against 0.262 / 0.165 / 0.111 ns. The
+skew is still over the budget at every corner: the estimate on which the
+tree stage balances puts 0.55 ns more insertion on the long free branches
+than the extraction finds, while the delay cells of the gated branches keep
+their delay, so every gated branch that the estimate leaves in balance
+arrives late once routed.

@@ -253,3 +253,83 @@ The routed base met 8.196 ns already (setup +0.213 ns at slow in every
 mode, hold +0.051 ns at fast), because the flow repairs at the ECO period.
 The ECO's three rounds found nothing to repair: 0 of 55,942 instances
 touched.
+
+Run of commit 7d67e16
+---------------------
+
+The fifth whole run, of commit 7d67e16 (late clock gates hoisted, leaf nets
+split by span, macro branch aimed at 0.7 ns, drivers of post-route
+violators sized up), in a clean clone. Before its ECO half started, the
+checkout took commits ac68434 and 7faf076, which change only the
+touched-instance fault run, the ECO's layout check, the pending list and
+run records; the flow's scripts and settings are those of 7d67e16.
+
+.. code-block:: text
+
+   cts: 7 leaf nets split by position with 19 buffers
+   cts: 39 clock gates hoisted, 14 buffers left without load removed
+   cts: sg13g2_buf_1 in front of the macro branch, lead now 0.713 ns
+   post_route: round 1 routed at 8.196 ns: setup WNS 0.111 ns TNS 0.00 ns (slow), hold WNS -0.153 ns (slow) -0.130 ns (fast), 19 slew or capacitance violations
+   repair: 11 drivers of slew or capacitance violators sized up, 0 violators left
+   post_route: round 2 routed at 8.196 ns: setup WNS 0.019 ns TNS 0.00 ns (slow), hold WNS 0.106 ns (slow) 0.009 ns (fast), 0 slew or capacitance violations
+   FAIL  electrical   28 of 30 items passed, 181 s
+         fail pending/slew/*: nothing fails under the pending row icic:electrical:slew/*: remove the row
+         fail pending/capacitance/*: nothing fails under the pending row icic:electrical:capacitance/*: remove the row
+   FAIL  clocks       24 of 25 items passed, 382 s
+         fail pending/slew/*: nothing fails under the pending row icic:clocks:slew/*: remove the row
+   figures: ... power_mw=82.525 period_ns=8.51 setup_slack_ns=0.33267 hold_slack_ns=0.004462 ...
+   SIGNOFF FAIL icic (not signed off): 27 passed; failed: clocks, electrical
+
+Every check of the design passed: slew and capacitance in every mode and
+corner, clock-pin slew (145.3 ps at typical), setup +0.333 ns and hold
++0.004 ns at 8.51 ns. The verdict failed only on the three pending rows
+that nothing failed under any more, which commit 7faf076 removes. The clock
+report passed every figure but register skew:
+
+=====================================  ==========  ==========  ==========
+Clock report, extracted                slow        typical     fast
+=====================================  ==========  ==========  ==========
+core_clk mean insertion                2.858 ns    1.828 ns    1.258 ns
+core_clk register skew (budget)        0.589 ns    0.394 ns    0.277 ns
+                                       (0.41)      (0.30)      (0.25)
+gated minus free branches              +0.013 ns   -0.002 ns   -0.021 ns
+port registers from the mean           0.103 ns    0.070 ns    0.053 ns
+macro branch lead (budget)             0.572 ns    0.366 ns    0.249 ns
+                                       (0.4-0.6)   (0.28-0.45) (0.20-0.35)
+hclk mean insertion, skew              0.745,      0.468,      0.303,
+                                       0.036 ns    0.023 ns    0.018 ns
+=====================================  ==========  ==========  ==========
+
+Against the run of commit e5cf243, register skew fell from 0.692 to
+0.589 ns at slow and the macro lead rose from 0.262 to 0.572 ns. The skew
+that is left is the late gated branches again (the estimate's residue of
+up to 0.08 ns per gate grows on the extraction), with the free branches
+spread over 0.25 ns. It stays open in the pending list.
+
+The post-route hold repair of the second round reported a worse hold after
+it than before (+0.009 ns routed, -0.145 ns after the repair, with no cell
+changed), an artifact of the repair's own re-estimate on nets whose driver
+the round had resized; the extraction of the final database gave +0.004 ns
+at fast. The repair's margin of 0.05 ns was therefore not kept on that
+path (``u_mbist.stage_fold[189]_reg/SCD``), which is listed as a weakness.
+
+The routed base met 8.196 ns (setup +0.019 ns at slow in func and mbist,
+hold +0.004 ns at fast), so each of the three ECO rounds found nothing to
+repair and passed the database through.
+
+Cell count by kind of this run (``make cell-count``; macros and fill apart):
+
+====================  =======  ======  ======  =========  =======  ========  ======
+Kind                  synth    place   tree    gl. route  route    post-rt.  final
+====================  =======  ======  ======  =========  =======  ========  ======
+logic                 28,851   28,843  28,843  28,843     28,843   28,843    28,843
+scan flip-flops       7,680    7,680   7,680   7,680      7,680    7,680     7,680
+clock buffers         0        0       2,383   2,383      2,383    2,383     2,383
+clock gates           67       67      67      67         67       67        67
+hold cells            0        0       858     951        951      1,036     1,036
+repair buffers        0        6,749   6,926   7,594      7,594    7,594     7,594
+port buffers          0        543     543     543        543      543       543
+tie cells             2        7,168   7,168   7,168      7,168    7,168     7,168
+antenna diodes        0        0       0       340        391      396       396
+total                 36,600   51,050  54,468  55,569     55,620   55,710    55,710
+====================  =======  ======  ======  =========  =======  ========  ======
