@@ -678,7 +678,9 @@ The logic area has no Metal5 straps. Metal5 runs east to west like the
 rails, so straps on it would meet the rails only through the same via
 stacks that the TopMetal1 straps already have, and they would sit in the way
 of those stacks. The static drop is far inside the limit of 3% per rail
-without them. TopMetal2 is left to the chip. Signals are routed on Metal1 to
+without them: 0.139% on VDD and 0.116% on VSS in the base revision, and
+0.144% and 0.120% in the ECO revision (sign-off, release run of commit
+23e35ab). TopMetal2 is left to the chip. Signals are routed on Metal1 to
 Metal5.
 
 Clocking and margins

@@ -286,19 +286,19 @@ corner, clock-pin slew (145.3 ps at typical), setup +0.333 ns and hold
 that nothing failed under any more, which commit 7faf076 removes. The clock
 report passed every figure but register skew:
 
-=====================================  ==========  ==========  ==========
-Clock report, extracted                slow        typical     fast
-=====================================  ==========  ==========  ==========
-core_clk mean insertion                2.858 ns    1.828 ns    1.258 ns
-core_clk register skew (budget)        0.589 ns    0.394 ns    0.277 ns
-                                       (0.41)      (0.30)      (0.25)
-gated minus free branches              +0.013 ns   -0.002 ns   -0.021 ns
-port registers from the mean           0.103 ns    0.070 ns    0.053 ns
-macro branch lead (budget)             0.572 ns    0.366 ns    0.249 ns
-                                       (0.4-0.6)   (0.28-0.45) (0.20-0.35)
-hclk mean insertion, skew              0.745,      0.468,      0.303,
-                                       0.036 ns    0.023 ns    0.018 ns
-=====================================  ==========  ==========  ==========
+=====================================  ============  ============  ============
+Clock report, extracted                slow          typical       fast
+=====================================  ============  ============  ============
+core_clk mean insertion                2.858 ns      1.828 ns      1.258 ns
+core_clk register skew                 0.589 ns      0.394 ns      0.277 ns
+register skew budget                   0.41 ns       0.30 ns       0.25 ns
+gated minus free branches              +0.013 ns     -0.002 ns     -0.021 ns
+port registers from the mean           0.103 ns      0.070 ns      0.053 ns
+macro branch lead                      0.572 ns      0.366 ns      0.249 ns
+macro branch lead budget               0.40-0.60 ns  0.28-0.45 ns  0.20-0.35 ns
+hclk mean insertion                    0.745 ns      0.468 ns      0.303 ns
+hclk register skew                     0.036 ns      0.023 ns      0.018 ns
+=====================================  ============  ============  ============
 
 Against the run of commit e5cf243, register skew fell from 0.692 to
 0.589 ns at slow and the macro lead rose from 0.262 to 0.572 ns. The skew
@@ -333,3 +333,33 @@ tie cells             2        7,168   7,168   7,168      7,168    7,168     7,1
 antenna diodes        0        0       0       340        391      396       396
 total                 36,600   51,050  54,468  55,569     55,620   55,710    55,710
 ====================  =======  ======  ======  =========  =======  ========  ======
+
+Release run (commit 23e35ab)
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 7faf076,
+with the ECO round script of commit 23e35ab taken in before the ECO half
+began (the two commits differ in no other file that the build or the
+sign-off command reads). It took 124 minutes. Its base and ECO DEF files
+are byte for byte those of the run of commit 7d67e16, and every figure of
+the base repeats that run's.
+
+.. code-block:: text
+
+   SIGNOFF PASS icic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS icic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: clock-report failed on the base
+   signoff: clock-report failed on the ECO
+
+Then, on the same build folder:
+
+.. code-block:: text
+
+   signoff run signoff/icic.toml --release -j 4 --out build/signoff/release_icic
+   SIGNOFF PASS icic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/icic_eco.toml --release -j 4 -D base_cells=55710 --out build/signoff/release_icic_eco
+   SIGNOFF PASS icic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check and fault run passed on both databases except the clock
+report, which failed register skew as on the run of commit 7d67e16.
+``runs/signoff.csv`` and ``runs/layout.png`` are from this run.

@@ -93,3 +93,38 @@ static drop is 0.144% on VDD and 0.119% on VSS. The ECO netlist is
 equivalent to the synthesized netlist and matches the frozen RTL. Gate
 simulation and the record were not run again. None of this is a whole
 ``make signoff`` of the ECO revision.
+
+ECO rounds of the release run
+-----------------------------
+
+On the release run (commit 23e35ab) the routed base already met 8.196 ns,
+because the flow repairs the base at that period. Each of the three rounds
+read a fresh extraction, timed every mode at the three corners, ran the
+repairs, filled again and wrote its own database. None changed a cell.
+
+.. code-block:: text
+
+   eco: round 1 start at 8.196 ns: setup WNS 0.019 ns TNS 0.00 ns (slow) 2.284 ns (typical), hold WNS 0.004 ns (fast), 0 slew or capacitance violations
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco: round 1 repaired, new wires estimated at 8.196 ns: setup WNS 0.019 ns TNS 0.00 ns (slow) 2.284 ns (typical), hold WNS -0.083 ns (fast), 0 slew or capacitance violations
+   route: 0 touched nets routed again
+   touched: 0 of 55710 standard-cell instances of the base (fill cells left out), 0.00% against at most 4.0%
+
+The worst core_clk setup endpoints before and after each round are the
+same: ``stream_data[22]_reg/D`` and ``stream_data[18]_reg/D`` at +0.02 ns,
+then ``u_delay.issue_index[4]_reg/D`` at +0.18 ns. The three hold
+endpoints under the margin of 0.05 ns are scan paths at the fast corner,
+worst ``u_mbist.stage_fold[189]_reg/SCD`` at +0.004 ns. The hold repair
+read -0.083 ns after the slew repair had replaced the extraction of about
+20 nets with wire-load estimates (EST-0027), and added nothing; the next
+round's extraction read +0.004 ns again.
+
+========================  ===========  ===========  ===========
+slack after each round    slow         typical      fast
+========================  ===========  ===========  ===========
+func, mbist: setup        +0.019 ns    +2.264 ns    +2.718 ns
+func, mbist: hold         +0.106 ns    +0.045 ns    +0.004 ns
+scan_shift: setup         +17.932 ns   +20.297 ns   +21.571 ns
+scan_shift: hold          +0.108 ns    +0.045 ns    +0.004 ns
+========================  ===========  ===========  ===========

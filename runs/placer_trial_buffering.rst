@@ -19,17 +19,17 @@ runs.
    with:    repair: setup after repair at 8.196 ns: WNS -0.307 ns, TNS -9.49 ns (slow)
    without: repair: setup after repair at 8.196 ns: WNS -1.787 ns, TNS -761.55 ns (slow)
 
-==========================================  ==============  =================
-Item (slow corner, 8.196 ns, estimates)     with buffers    without buffers
-==========================================  ==============  =================
-utilization at the floorplan                52.90%          52.90%
-utilization at the first placement          53.78%          52.90%
-utilization after placement repair          55.14%          55.11%
-setup after placement repair, WNS / TNS     -0.307 / -9.49  -1.787 / -761.55
-setup after clock-tree repair, WNS / TNS    -0.821 / -70.38 -2.107 / -1501.43
-hold after clock-tree repair (fast)         +0.045          +0.007
-setup after global routing, before repair   not run         -5.470 / -2947.18
-==========================================  ==============  =================
+==========================================  ================  =================
+Item (slow corner, 8.196 ns, estimates)     with buffers      without buffers
+==========================================  ================  =================
+utilization at the floorplan                52.90%            52.90%
+utilization at the first placement          53.78%            52.90%
+utilization after placement repair          55.14%            55.11%
+setup after placement repair, WNS / TNS     -0.307 / -9.49    -1.787 / -761.55
+setup after clock-tree repair, WNS / TNS    -0.821 / -70.38   -2.107 / -1501.43
+hold after clock-tree repair (fast)         +0.045            +0.007
+setup after global routing, before repair   not run           -5.470 / -2947.18
+==========================================  ================  =================
 
 Keeping the trial buffers costs 0.9 points at the first placement and none
 once placement repair is done, and it gains 1.3 to 1.5 ns of worst slack at

@@ -13,74 +13,85 @@ ECO on the routed database.
 
 ![Routed block](runs/layout.png)
 
-The picture is of the second closure run (commit d57810d). The die is 2.90 x 1.82 mm, with
-the four macro rows of the floorplan, the datapath in the center band and
-the crossing bus over the west gap.
+The picture is of the release run (commit 23e35ab). The die is 2.90 x 1.82
+mm, with the four macro rows of the floorplan, the datapath in the center band and the crossing bus
+over the west gap.
 
-**The block is not signed off in either revision.** The last whole
-sign-off run, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-d57810d (the second closure run, 152 minutes), ended in SIGNOFF FAIL with 26
-checks passing: electrical failed, and setup and clock-pin slew stayed open.
-Its misses stand in `signoff/pending`, and `runs/signoff.csv` is recorded
-from it. Commits 1169561 and 203d007 fix the causes that run showed (runs:
-closure runs). A whole run of commit 1169561 stopped in its first
-post-route round on a repair error (RSZ-0074 in rebuffering), which commit
-725b0a4 avoids by sizing only. That stage, run again on the same routed
-database, ended its second round at +0.140 ns setup at 8.196 ns and
-+0.051 ns hold on the flow's own timing, with 17 slew or capacitance
-violations left (against -3.000 ns and 44 on d57810d). The sign-off
-command's slack, clock and electrical checks on that database (not a whole
-run) pass setup and hold at 8.51 ns in every mode and corner (+0.688 ns,
-+0.052 ns) and leave clock-pin slew (the far leaf buffer, moved only since
-203d007) and the pilot store's address nets open.
-
-The 122 MHz revision is built by `make eco` on the routed base. Its trial on
-the routed database of the second closure run (three rounds, 7 of 55,954
-instances touched) was signed off with `signoff run signoff/icic_eco.toml`:
-setup and hold pass at 8.196 ns in every mode and corner, and the frozen
-check passes (logic, pins, outline, clock tree). The verdict was SIGNOFF
-FAIL with 23 checks passing: electrical and clock-pin slew fail on the
-base's own pins, which the ECO does not touch; size, equivalence and gate
-simulation could not run because the trial's scratch build lacked the
-synthesized netlist; power and IR refused a workload run at 8.51 ns; and
-runs/signoff.csv has no row for icic_eco yet. Run again with the netlist in
-place and the workload at 8.196 ns, size, equivalence, power (86.0 mW) and
-IR drop (0.144% VDD, 0.119% VSS) pass (runs: ECO trial on the closure
-database).
+**The sign-off command passes both revisions, and the block is not signed
+off in full**, because the project's own clock report misses its budget for
+register skew (0.589 ns at slow against 0.41 ns). In the release run
+(commit 23e35ab, 124 minutes), `signoff run signoff/icic.toml` gave SIGNOFF
+PASS for the base revision at 117.5 MHz and `signoff run
+signoff/icic_eco.toml` gave SIGNOFF PASS for the ECO revision at 122 MHz,
+with setup, hold, slew, capacitance and clock-pin slew met in every mode and
+corner. `signoff run --release` gave SIGNOFF PASS on both. The scan shift,
+four-state reset, layout, view read-back and touched-instance checks and
+their fault runs pass on both databases. The clock report's skew stands in
+`signoff/pending` after three attempts.
 
 ## Targets and results
 
-Figures from the second closure run (commit d57810d) for the base revision,
-and from the ECO trial on that run's routed database for the 122 MHz
-revision, unless a row says otherwise. The sign-off command times every mode
-at the slow (1.08 V, 125 C), typical and fast corners on extracted
-parasitics with 5% OCV.
+Figures from the release run (commit 23e35ab): `make signoff SIGNOFF_ARGS=--record` in a clean clone,
+which built the base revision, signed it off with `signoff run
+signoff/icic.toml`, built the ECO revision on the routed base and signed it
+off with `signoff run signoff/icic_eco.toml`, and ran the own checks on both
+databases. The sign-off command times every mode at the slow (1.08 V,
+125 C), typical and fast corners on extracted parasitics with 5% OCV.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, base revision | 117.5 MHz (8.51 ns) | **missed** in the last whole run: -0.310 ns on 8 endpoints (TNS -1.44 ns) at slow in func and mbist, all from `u_delay.issue_index[9]_reg` through a buffer added by the post-route repair. Met (+0.688 ns, hold +0.052 ns, every mode and corner) after the post-route fixes, in a partial sign-off of commit 725b0a4's post-route stage on the routed database of 1169561 | second closure run, sign-off slack; partial run (runs: closure runs) |
-| core clock, routed base at 8.196 ns | ECO's starting point | -0.624 ns, one group of 12 endpoints (u_cancel), TNS -4.72 ns; hold met | sign-off `--only slack -D core_period=8.196` on that database (runs: routed base timed at 8.196 ns) |
-| core clock, ECO revision | 122 MHz (8.196 ns) | met on the ECO trial: +0.050 ns at slow in func and mbist, hold +0.053 ns at fast; sign-off slack passes 63 of 63 items | `make eco` on the second closure run's database; `signoff run signoff/icic_eco.toml` |
-| ECO touched instances | at most 4% of the base's standard cells | 7 of 55,954 (0.01%): two buffers resized, four hold cells and one antenna diode added; no register or clock cell moved | `make touched`; sign-off, frozen |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.040 ns at fast | sign-off, slack |
-| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival | met; port register skew 0.226 ns at slow (sign-off bar 0.5 ns with macros); black-box port slack of the views +1.326 ns setup, +0.243 ns hold | sign-off, slack and clocks; `make views-check` |
-| clock-pin slew | at most 150 ps at typical | **missed**: 334.3 ps on 6 pins behind one leaf buffer 350 um from its registers | sign-off, clocks |
-| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | **missed** on register skew (0.648 ns at slow against 0.41 ns) and macro lead (0.346 ns against 0.4 to 0.6 ns); mean insertion 2.698 ns, gated against free branches +0.041 ns, port registers 0.098 ns from the mean | `make clock-report` |
-| slew, capacitance, fanout | Liberty limits | **missed**: 15 slew and 12 capacitance pins at slow (most on buffers the post-route repair added for antenna-diode fanout); fanout met | sign-off, electrical |
-| four-branch 8K symbol | under 28,000 cycles | 27,652 cycles | bench run `workload` |
-| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,588 logic cells, 7,680 registers, 14 macros; 55,954 placed cells (by kind in runs: closure runs) | sign-off, size and placement; `make cell-count` |
-| starting utilization | 53% at the floorplan | 52.98% on the fixed core; 53.89% at the first placement; 57.8% routed | `make check-layout`; sign-off, placement |
-| outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | sign-off, goals |
-| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.08 m of wire, 0 router violations, no antenna violation, 0 DRC markers (without the extra rules), LVS passes | sign-off, routing, antenna, drc, lvs |
-| static IR drop | within 3% per rail | VDD 0.139% (1.67 mV), VSS 0.114% (1.37 mV) | sign-off, ir |
-| power | | 82.9 mW in the workload run, 32.0 mW of it in the clock network | sign-off, power |
-| function on netlists | bench on both netlists, equivalence | gate simulation passes from three seeds and all-ones, equivalence and RTL comparison pass | sign-off, gatesim, equiv, rtl |
-| bench, coverage, mutants | mutant bars | 12 of 12 runs, 99.5% lines, 99.4% branches, 96.7% of mutants caught (95% in control logic) | sign-off, bench, coverage, mutants |
-| scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
-| no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | `make reset-x-sim`, `make reset-x-sim-fault` |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault` |
+| target | specification | base revision | ECO revision | run |
+|---|---|---|---|---|
+| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.333 ns at slow in func and mbist | met at 8.196 ns: +0.019 ns at slow in func and mbist | sign-off, slack |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.004 ns at fast (scan_shift) | met, worst +0.004 ns at fast | sign-off, slack |
+| ECO touched instances | at most 4% of the base's standard cells | | 0 of 55,710 (0.00%); logic, pins, outline and clock tree frozen (0 changes) | `make touched`; sign-off, frozen and goals |
+| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival | met; port register skew 0.246 ns at slow (bar 0.5 ns); black-box port slack of the views +1.549 ns setup, +0.255 ns hold | met; port register skew 0.246 ns; black-box port slack +1.235 ns setup, +0.255 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
+| clock-pin slew | at most 150 ps at typical | met: 145.3 ps | the base's tree | sign-off, clocks |
+| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | **missed** on register skew: 0.589 / 0.394 / 0.277 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns; every other figure inside it (macro lead 0.572 / 0.366 / 0.249 ns) | the base's tree | `make clock-report` |
+| slew, capacitance, fanout | Liberty limits | met in every mode and corner | met in every mode and corner | sign-off, electrical |
+| four-branch 8K symbol | under 28,000 cycles | 27,652 cycles | the same RTL | bench run `workload` |
+| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,588 logic cells, 7,680 registers, 14 macros; 55,710 placed cells (by kind in runs: closure runs) | | sign-off, size and placement; `make cell-count` |
+| starting utilization | 53% at the floorplan | 52.98% on the fixed core; 53.89% at the first placement; 57.7% routed | | `make check-layout`; sign-off, placement |
+| outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
+| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules: pass, 862 rules, on the same layout rebuilt in the checkout of commit 7d67e16 (runs: extra DRC rules) | the same layout: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules) | sign-off, routing, antenna, drc, lvs; `make extra-drc` |
+| static IR drop | within 3% per rail | VDD 0.139% (1.66 mV), VSS 0.116% (1.39 mV) | VDD 0.144% (1.73 mV), VSS 0.120% (1.44 mV) | sign-off, ir |
+| power | | 82.5 mW in the workload run at 8.51 ns, 31.7 mW of it in the clock network | 85.7 mW at 8.196 ns, 32.9 mW of it in the clock network | sign-off, power |
+| function on netlists | bench on both netlists, equivalence | gate simulation, equivalence and RTL comparison pass | gate simulation, equivalence with the frozen RTL and RTL comparison pass | sign-off, gatesim, equiv, rtl |
+| bench, coverage, mutants | mutant bars | 16 of 16 items, 99.5% lines, 99.4% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
+| scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | passes on all 8 chains; fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
+| no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | 29 control outputs known; fails on a tied-off reset | `make reset-x-sim`, `make reset-x-sim-fault` |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin | written at 8.196 ns and read back at three corners; fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault` |
 
 Earlier runs and their figures are in `runs/README.rst` and the run records.
+
+## Release 1.0
+
+Release 1.0 is commit 23e35ab. Its figures come from one run of `make
+signoff SIGNOFF_ARGS=--record` in a clean clone, the release run. The run
+started from commit 7faf076, and the ECO round script of commit 23e35ab was
+taken into the clone before the run's ECO half began. The two commits differ
+in no other file that the build or the sign-off command reads, so a clean
+checkout of 23e35ab rebuilds the same layouts. `runs/signoff.csv` holds the
+figures of both configurations from that run.
+
+| item | base revision (`signoff/icic.toml`) | ECO revision (`signoff/icic_eco.toml`) |
+|---|---|---|
+| `make signoff`, sign-off command | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
+| own checks | scan-sim, reset-x-sim, check-layout, views-check and their fault runs pass; clock-report fails on register skew | the same, and touched and its fault run pass; clock-report fails on register skew (the base's tree) |
+| `signoff run --release` | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed |
+| kit's extra DRC rules | pass, 862 rules, 0 markers (`make extra-drc`) | pass, 862 rules, 0 markers (`make eco-extra-drc`) |
+
+The release is therefore not signed off in full: the sign-off command
+passes both revisions, and the project's own clock report fails its skew
+budget, which stands in `signoff/pending`.
+
+Against the requirements' deliverable list: the RTL and its testbench
+(`rtl/`, `tb/`, `tests/`, with the reference model in `model/`);
+constraints by mode (`constraints/`); synthesis, scan, floorplan, power
+grid, placement, clock tree, routing and ECO scripts (`flow/`, `eco/`,
+`scripts/`); `signoff/` with both configurations, the locked limits and the
+pending list; `doc/` with the specification, the interface, the
+integration notes and the design review; `runs/` with the run table and
+records; the Makefile with `make views` and `make eco-views`; and this
+README.
 
 ## RTL freeze and outline
 
@@ -101,41 +112,40 @@ Closed: the specification, the interface and the design review (DR-1 to
 DR-21); the reference model; the RTL with the self-test comparing at the
 stores' capture registers; the testbench with runs for DR-18 and DR-19, an
 exact faulty-signature check, occupancy-bound assertions in the delay line
-and `make prove-input` for the input stage's surviving mutant; the flow with
-repair rounds on the extracted routed database; hold in every mode and
-corner; fanout; the self-test and delay-line paths of the first closure run;
-DRC, LVS, routing, antennas and IR drop; the trial-buffering choice (runs:
-placer trial buffering); the routed base timed at 8.196 ns with its
-endpoint groups and worst paths; the cell count by kind; hand-off views of
-either revision with a read-back check; the ECO stage, its per-mode timing
-and the touched-instance count.
+and `make prove-input` for the input stage's surviving mutant; the flow
+with repair rounds on the extracted routed database; setup, hold, slew,
+capacitance, fanout and clock-pin slew in every mode and corner of both
+revisions; DRC (with and without the kit's extra rules), LVS, routing,
+antennas and IR drop; the trial-buffering choice (runs: placer trial
+buffering); the cell count by kind; the ECO stage with its per-mode timing
+and the touched-instance count; the hand-off views of both revisions with a
+read-back check; the integration notes.
 
 Open:
 
-- The misses in `signoff/pending`: electrical slew and capacitance,
-  clock-pin slew and the clock budget. The fixes of commits 1169561 (antenna
-  diodes no longer counted as fanout by the post-route repair, SPEF scaled
-  per corner) and 203d007 (leaf buffers moved to their sinks) are not yet
-  through a whole sign-off run.
-- Register skew of 0.648 ns against the budget of 0.41 ns, most of it inside
-  the gated branches, and the macro branch lead of 0.346 ns. Their cause has
-  not been found.
-- The capacitance on `u_pilot_store.macro_address[25]_reg/Q` (433 fF, a
-  placement buffer about 900 um from its register) was left by both
-  post-route rounds; the cause has not been found.
-- The post-route and ECO repairs size new buffers without wire parasitics
-  (new nets carry no extraction), so a round's estimate is optimistic by up
-  to 0.26 ns on a routed trial; each round is therefore followed by a fresh
-  extraction.
-- The ECO configuration has run once, on the trial database. Its power and
-  IR checks refused the workload, which ran the core clock at 8.51 ns; the
-  configuration now passes the ECO period to that run, not yet rerun. The
-  ECO revision's views and own checks have not run through `make signoff`.
-- The kit's extra DRC rules have not been run on a delivered GDS of either
-  revision (about 50 minutes each); they passed on the first routed
-  database only.
-- `make signoff` with both revisions and `signoff run --release` have not
-  run through from a clean checkout, so release 1.0 is not named.
+- The clock report's register skew: 0.589 / 0.394 / 0.277 ns at slow /
+  typical / fast against the specification's budget of 0.41 / 0.30 /
+  0.25 ns, after three attempts (runs: clock tree, closure runs). The
+  gated branches behind the tree builder's delay chains arrive late on the
+  extraction, because the tree stage balances on a placement estimate that
+  puts 0.55 ns more insertion on the free branches than the extraction
+  finds. Setup and hold, which count this skew, pass at sign-off. The item
+  stands in `signoff/pending`.
+- Hold at the fast corner passes by 4 ps on one scan path
+  (`u_mbist.stage_fold[189]_reg/SCD`), under the flow's margin of 50 ps.
+  The post-route and ECO repairs do not see it correctly: their slew repair
+  replaces the extraction of about 20 nets with wire-load estimates
+  (EST-0027), after which the hold repair reads -0.145 ns on that path and
+  changes nothing.
+- The 122 MHz target needed no ECO edit: the flow repairs the base at the
+  ECO's period, so the routed base met 8.196 ns, and the three ECO rounds
+  touched no instance. The rounds' editing path was last exercised on the
+  trial database of commit d57810d (7 instances touched).
+- `make eco-gds` and `make eco-views` take the ECO database as made, so
+  after `make eco` is run again in a build folder that has them, delete
+  `build/eco/6_final.gds` and `build/eco/views` first. A build from a clean
+  checkout is not affected.
+- The kit's density rules were not run.
 - The pilot sign change of the DVB-T2 frame PN sequence is taken from carrier
   0 alone, and the ISDB-T per-segment sequences have not been compared.
 
@@ -158,11 +168,11 @@ fault tests, the flow checks on planted faults, and `signoff run
 signoff/icic.toml --early` on the placed database.
 
 `make signoff` rebuilds the base revision from a clean checkout to GDS and
-the hand-off views (about 100 minutes on 8 threads), runs `signoff run
-signoff/icic.toml` and the project's own checks on it (about 50 minutes),
-then builds the ECO revision on the routed base (`make eco`, three rounds),
-its GDS and views, and runs `signoff run signoff/icic_eco.toml` and the same
-own checks on the ECO database. `make signoff-base` and `make signoff-eco`
+the hand-off views, runs `signoff run signoff/icic.toml` and the project's
+own checks on it, then builds the ECO revision on the routed base (`make
+eco`, three rounds), its GDS and views, and runs `signoff run
+signoff/icic_eco.toml` and the same own checks on the ECO database. The
+release run took 124 minutes on 8 threads, 75 of them up to the base's sign-off verdict. `make signoff-base` and `make signoff-eco`
 run either half. A failing check does not stop the others, and the target
 fails if any did.
 
@@ -182,6 +192,7 @@ fails if any did.
 | `make post-route` | two repair rounds on the extracted routed database |
 | `make cell-count` | cells by kind at every stage |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
+| `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of either revision (about 45 minutes each, outside `make signoff`) |
 | `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on the routed base, timed in every mode before each round, and the touched-instance list and count against 4% |
 | `make eco-gds`, `make eco-views` | GDS and hand-off views of the ECO revision in `build/eco` |
 | `make scan-sim`, `make scan-sim-fault` | scan shift through every chain of the routed netlist, and the same on two exchanged flops |
