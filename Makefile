@@ -72,18 +72,19 @@ $(BUILD)/6_1_route.odb: $(BUILD)/5_4_groute.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
 	grep -E 'DRT-0199|Number of violations|ANT-0002' $(LOGS)/route.log | tail -5
 
-# Two rounds, each on a fresh extraction of the round before
-$(BUILD)/6_2_post_route.odb: $(BUILD)/6_1_route.odb flow/extract.tcl flow/post_route.tcl $(FLOW_COMMON) $(SDC_FILES)
-	STAGE=6_1_route SPEF=$(BUILD)/reports/6_1_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_6_1.log 2>&1
-	ROUND=1 INPUT_STAGE=6_1_route GUIDES=$(BUILD)/route.guide SPEF=$(BUILD)/reports/6_1_route.spef \
-	  OUTPUT_STAGE=6_2_post_route_1 REPAIR_GUIDES=$(BUILD)/route_repair_1.guide \
-	  $(OPENROAD) flow/post_route.tcl > $(LOGS)/post_route_1.log 2>&1
-	grep -E '^(post_route|route|check):|Number of violations|ANT-0002' $(LOGS)/post_route_1.log | tail -8
-	STAGE=6_2_post_route_1 SPEF=$(BUILD)/reports/6_2_post_route_1.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_6_2_1.log 2>&1
-	ROUND=2 INPUT_STAGE=6_2_post_route_1 GUIDES=$(BUILD)/route_repair_1.guide SPEF=$(BUILD)/reports/6_2_post_route_1.spef \
-	  OUTPUT_STAGE=6_2_post_route REPAIR_GUIDES=$(BUILD)/route_repair.guide \
-	  $(OPENROAD) flow/post_route.tcl > $(LOGS)/post_route_2.log 2>&1
-	grep -E '^(post_route|route|check):|Number of violations|ANT-0002' $(LOGS)/post_route_2.log | tail -8
+# Three rounds, each on a fresh extraction of the round before; the first
+# two also balance the clock branches on it (flow/clock_balance.tcl)
+POST_ROUTE_ROUND = \
+	STAGE=$(2) SPEF=$(BUILD)/reports/$(2).spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$(2).log 2>&1 && \
+	ROUND=$(1) BALANCE=$(5) INPUT_STAGE=$(2) GUIDES=$(BUILD)/$(3).guide SPEF=$(BUILD)/reports/$(2).spef \
+	  OUTPUT_STAGE=$(4) REPAIR_GUIDES=$(BUILD)/$(6).guide \
+	  $(OPENROAD) flow/post_route.tcl > $(LOGS)/post_route_$(1).log 2>&1; \
+	status=$$?; grep -E '^(post_route|route|check|clock_balance):|Number of violations|ANT-0002' $(LOGS)/post_route_$(1).log | grep -vE 'clock_balance: .* (late|early) by' | tail -10; \
+	exit $$status
+$(BUILD)/6_2_post_route.odb: $(BUILD)/6_1_route.odb flow/extract.tcl flow/post_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@$(call POST_ROUTE_ROUND,1,6_1_route,route,6_2_post_route_1,1,route_repair_1)
+	@$(call POST_ROUTE_ROUND,2,6_2_post_route_1,route_repair_1,6_2_post_route_2,1,route_repair_2)
+	@$(call POST_ROUTE_ROUND,3,6_2_post_route_2,route_repair_2,6_2_post_route,0,route_repair)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_2_post_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^check:'

@@ -35,6 +35,11 @@ report_slack "routed"
 # others locked, and only their nets are routed again.
 set before [instance_snapshot]
 global_route -start_incremental
+set balance [expr {[info exists ::env(BALANCE)] && $::env(BALANCE)}]
+if {$balance} {
+  source flow/clock_balance.tcl
+  balance_routed_clock
+}
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 release_nets $held
@@ -46,6 +51,7 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_slack "repaired, new wires estimated"
 legalize_new_cells $before
+if {$balance} { lock_routed_clock_cells }
 global_connect
 route_touched_nets $before $::env(REPAIR_GUIDES)
 check_placement

@@ -138,6 +138,11 @@ set macro_clock_lead 0.7
 set macro_root_buffer sg13g2_buf_8
 # Delay cells for the macro branch, with their rough slow-corner delay in ns
 set macro_delay_cells {{sg13g2_buf_1 0.06} {sg13g2_buf_2 0.12} {sg13g2_dlygate4sd1_1 0.35} {sg13g2_dlygate4sd3_1 0.75}}
+# Cells that the balance on the extraction puts in front of a clock buffer or
+# gate, with the delay from their input to the node's clock input measured
+# on the extraction at the slow corner (0.11 to 0.16, 0.17 to 0.22 and 0.29
+# to 0.33 ns). No buffer adds less than about 0.1 ns there.
+set routed_delay_cells {{sg13g2_buf_8 0.12} {sg13g2_buf_1 0.19} {sg13g2_dlygate4sd1_1 0.30}}
 
 # Timing repair after the clock trees
 set hold_margin 0.05

@@ -239,10 +239,17 @@ proc legalize_new_cells {before} {
 }
 
 # Nets whose pins changed since a snapshot
-# A net is touched when one of its instances is new, resized or moved, or
-# when the repair created or split it.
+# A net is touched when one of its instances is new, resized or moved, when
+# the repair created or split it, or when it is named in ::rewired_nets
+# (clock pins moved to another net).
 proc touched_nets {before} {
   set nets [dict create]
+  if {[info exists ::rewired_nets]} {
+    foreach name $::rewired_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL"} { dict set nets $name $net }
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]

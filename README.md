@@ -189,7 +189,7 @@ fails if any did.
 | `make timing` | placed timing at both periods and the report of the expected limits |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed or routed database |
 | `make clock-report` | skew and insertion per clock at three corners, held to the specification's clock budget |
-| `make post-route` | two repair rounds on the extracted routed database |
+| `make post-route` | three repair rounds on the extracted routed database, the first two also balancing the clock branches on it |
 | `make cell-count` | cells by kind at every stage |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of either revision (about 45 minutes each, outside `make signoff`) |
