@@ -136,7 +136,7 @@ README.
    * - DR-20
      - serious
      - The ECO freezes the clock tree but keeps the 150 ps clock-pin slew limit, while the base had 331 ps on 51 flip-flops near the delay line, with leaf buffers up to 230 um from their sinks, and a port register skew 9 ps inside its limit.
-     - The base passes every clock check before the ECO starts. Clock buffers are locked at the positions that the tree builder chose and the other cells are legalized around them. The ECO moves no register and no clock cell.
+     - The base passes every clock check before the ECO starts, the project's clock report included. Clock buffers are locked at the positions that the tree builder chose and the other cells are legalized around them; the delay cells that the balance after routing adds are locked with them. The ECO moves no register and no clock cell.
      - Sign-off clock checks of the base; the ECO configuration's frozen clock tree and clock checks; the touched-instance list of the ECO.
    * - DR-21
      - minor

@@ -46,21 +46,22 @@ length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
 .. table:: Static IR drop inside the block, fed at every strap (sign-off,
-   the release run of commit 23e35ab)
+   the release run of commit ca18eb9)
 
    ========  ======  =========  =========  ===========================
    revision  rail    drop       limit      worst instance
    ========  ======  =========  =========  ===========================
    base      VDD     0.139 %    3 %        input16033 (990.7, 1799.5)
-   base      VSS     0.116 %    3 %        hold25440 (950.1, 1803.3)
+   base      VSS     0.116 %    3 %        hold25438 (954.4, 1803.3)
    ECO       VDD     0.144 %    3 %        input16033 (990.7, 1799.5)
-   ECO       VSS     0.120 %    3 %        hold25460 (945.8, 1803.3)
+   ECO       VSS     0.120 %    3 %        hold25438 (954.4, 1803.3)
    ========  ======  =========  =========  ===========================
 
 The chip's own grid adds to these figures, so the chip's share of the drop
-must leave room for the block's. The base revision draws 82.5 mW in the
-specification's workload at the typical corner and 8.51 ns, 31.7 mW of it
-in the clock network; the ECO revision draws 85.7 mW at 8.196 ns.
+must leave room for the block's. The base revision draws 83.0 mW in the
+specification's workload at the typical corner and 8.51 ns, 32.1 mW of it
+in the clock network; the ECO revision draws 86.1 mW at 8.196 ns, 33.4 mW
+of it in the clock network.
 
 Clocks
 ------
@@ -71,26 +72,32 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, the release run of commit 23e35ab)
+   clock-report, the release run of commit ca18eb9)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
-   core_clk mean insertion             2.858 ns   1.828 ns   1.258 ns
-   core_clk register skew              0.589 ns   0.394 ns   0.277 ns
-   core_clk port registers, skew       0.155 ns   0.115 ns   0.094 ns
-   core_clk macro clock pins, mean     2.286 ns   1.462 ns   1.009 ns
-   macro branch lead                   0.572 ns   0.366 ns   0.249 ns
+   core_clk mean insertion             2.848 ns   1.821 ns   1.252 ns
+   core_clk register skew              0.388 ns   0.252 ns   0.169 ns
+   gated minus free branches, mean     -0.012 ns  -0.019 ns  -0.033 ns
+   core_clk port registers, skew       0.169 ns   0.123 ns   0.099 ns
+   core_clk macro clock pins, mean     2.282 ns   1.459 ns   1.007 ns
+   macro branch lead                   0.566 ns   0.362 ns   0.246 ns
    hclk mean insertion                 0.745 ns   0.468 ns   0.303 ns
    hclk register skew                  0.036 ns   0.023 ns   0.018 ns
    ==================================  =========  =========  =========
 
-The register skew lies outside the specification's clock budget (0.41,
-0.30 and 0.25 ns); every other figure lies inside it. The worst clock-pin
-slew is 145.3 ps at the typical corner (limit 150 ps), and the sign-off
-command's port-register skew is 0.246 ns at slow. The 14 macros hang on a
-branch of their own that arrives earlier than the registers, which widens
-the macro read paths and covers most of the hold time at the macro inputs.
+Every figure lies inside the specification's clock budget. The worst
+clock-pin slew is 145.4 ps at the typical corner (limit 150 ps), and the
+sign-off command's port-register skew is 0.173 ns at slow. The 14 macros
+hang on a branch of their own that arrives earlier than the registers, which
+widens the macro read paths and covers most of the hold time at the macro
+inputs. After detailed routing the flow balances the gated and free
+branches once more on the extraction (hoisting late subtrees up their own
+clock paths and putting delay cells in front of early ones), so the tree
+holds 81 delay cells more (``clkbuf_route1_delay_*`` and
+``clkbuf_route2_delay_*``) and 8 buffers fewer than the tree stage left:
+2,456 clock buffers against 2,383.
 
 Port timing
 -----------
@@ -108,14 +115,14 @@ one-instance top and times it against the hand-off SDC of the functional
 mode.
 
 .. table:: Port slack of the base revision's black box in the functional
-   mode at 8.51 ns (make views-check, the release run of commit 23e35ab)
+   mode at 8.51 ns (make views-check, the release run of commit ca18eb9)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
    ======  ==========  ==========  ================
-   slow    +1.549 ns   +0.732 ns   601 of 620
-   typ     +2.686 ns   +0.421 ns   601 of 620
-   fast    +3.258 ns   +0.255 ns   601 of 620
+   slow    +1.333 ns   +0.732 ns   601 of 620
+   typ     +2.549 ns   +0.421 ns   601 of 620
+   fast    +3.162 ns   +0.255 ns   601 of 620
    ======  ==========  ==========  ================
 
 Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
@@ -169,11 +176,12 @@ base hold for the ECO revision too.
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
 counts them against the base, fill cells left out.
 
-On the release run of commit 23e35ab the routed base already met 8.196 ns in every mode and corner
-(setup +0.019 ns at slow in func and mbist, hold +0.004 ns at fast), because
-the flow repairs the base at the ECO's period. Each of the three ECO rounds
-found nothing to repair and passed the database through, so the ECO
-revision's database is the base's: 0 of 55,710 standard-cell instances
+On the release run of commit ca18eb9 the routed base already met 8.196 ns
+in every mode and corner (setup +0.147 ns at slow in func and mbist, hold
++0.056 ns at fast), because the flow repairs the base at the ECO's period.
+Each of the three ECO rounds timed every mode, repaired, filled again and
+wrote its own database, and none changed a cell, so the ECO revision's
+database holds the base's cells: 0 of 55,830 standard-cell instances
 touched, and the list is empty. The ECO revision differs from the base in
 its constraints and models, which are written at 8.196 ns. Use the ECO
 revision's Liberty models for a chip that runs the core at 122 MHz.
@@ -208,11 +216,6 @@ Known limitations
   until the next frame.
 - In ISDB-T, the pilot signs are generated from one band-wide sequence. The
   per-segment starting states of ARIB STD-B31 were not compared with it.
-- The clock tree's register skew lies outside the specification's clock
-  budget (0.589 ns at slow against 0.41 ns). The sign-off checks of setup
-  and hold, which count the skew, pass in both revisions.
-- Hold at the fast corner passes by 4 ps on one scan path
-  (``u_mbist.stage_fold[189]_reg/SCD``), under the flow's own margin of 50 ps.
 
 Hierarchy
 ---------

@@ -680,7 +680,7 @@ stacks that the TopMetal1 straps already have, and they would sit in the way
 of those stacks. The static drop is far inside the limit of 3% per rail
 without them: 0.139% on VDD and 0.116% on VSS in the base revision, and
 0.144% and 0.120% in the ECO revision (sign-off, release run of commit
-23e35ab). TopMetal2 is left to the chip. Signals are routed on Metal1 to
+ca18eb9). TopMetal2 is left to the chip. Signals are routed on Metal1 to
 Metal5.
 
 Clocking and margins
@@ -735,7 +735,12 @@ gives the read paths their margin and covers most of the macro hold times.
 
 Clock-pin slew is at most 150 ps at the typical corner. ``make
 clock-report`` measures every figure of the table on the extracted routed
-database and fails when one lies outside it.
+database and fails when one lies outside it. The tree stage balances the
+gated and free branches on the placement estimate, which misses the routed
+wires into the clock gates and along the tree builder's delay chains, so the
+first two repair rounds after routing balance them again on the extraction:
+late subtrees take their clock from a buffer further up their own path, and
+early ones get a delay cell in front (runs: clock tree).
 
 A small tree serves hclk in the west of the center band, next to the
 register file. The two clocks are crossed only through the handshakes of the

@@ -24,8 +24,10 @@ closure run 2, commit d57810d   sign-off          -0.310      -1.44         +0.0
 closure run 2 at 8.196 ns       sign-off          -0.624      -4.72         +0.040        0         0      2,985,604
 closure run 3, commit e5cf243   sign-off          +0.527      0.00          +0.051        0         0      2,986,279
 closure run 4, commit 7d67e16   sign-off          +0.333      0.00          +0.004        0         0      2,982,665
-release run, commit 23e35ab     sign-off          +0.333      0.00          +0.004        0         0      2,982,665
-release run at 8.196 ns (ECO)   sign-off          +0.019      0.00          +0.004        0         0      2,982,665
+candidate run, commit 23e35ab   sign-off          +0.333      0.00          +0.004        0         0      2,982,665
+candidate run at 8.196 ns       sign-off          +0.019      0.00          +0.004        0         0      2,982,665
+release run, commit ca18eb9     sign-off          +0.461      0.00          +0.056        0         0      2,984,948
+release run at 8.196 ns (ECO)   sign-off          +0.147      0.00          +0.056        0         0      2,984,948
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,

@@ -153,3 +153,85 @@ tree stage balances puts 0.55 ns more insertion on the long free branches
 than the extraction finds, while the delay cells of the gated branches keep
 their delay, so every gated branch that the estimate leaves in balance
 arrives late once routed.
+
+Branches balanced on the extraction
+-----------------------------------
+
+The three attempts above all balance the tree on the placement estimate,
+in the tree stage. On the routed database of the run of commit 23e35ab the
+clock arrivals were read twice at the slow corner, once on the placement
+estimate and once on the extraction, register by register (late arrivals,
+so the figures differ a little from the clock report's midpoints):
+
+- The estimate puts 0.546 ns more insertion on every register than the
+  extraction, with a spread of only 0.071 ns: 0.41 ns of it in the wire from
+  the clock pin to the root buffer, the rest spread over the buffers' load.
+  The gated and the free branches shift alike (0.544 against 0.548 ns).
+- Each gate's own registers lie within 0.03 ns of each other on both, but
+  the gates' means about the free branches' mean spread from -0.09 to
+  +0.165 ns on the estimate and from -0.189 to +0.391 ns on the extraction.
+  The latest gates (the self-test stages behind ``delaybuf_41`` to
+  ``delaybuf_45`` and the pilot and coefficient capture gates beside their
+  macros) gain 0.02 to 0.06 ns per stage on their long routed wires into the
+  gate and along the tree builder's delay chains, which the estimate does
+  not see.
+
+So no scale on the estimate's wire values could have balanced the tree: the
+differences lie in particular wires. Since commit ca18eb9 the first two of
+three repair rounds on the routed block balance the branches on the
+extraction itself (``flow/clock_balance.tcl``). The tree is walked from the
+root down: a subtree whose registers all arrive late, their mean by more
+than 0.08 ns, takes its clock from the buffer upstream on its own path
+whose output arrives earlier by the amount nearest that mean; then a
+subtree that arrives early by more than 0.08 ns on its mean gets a delay
+cell in front of it, if that takes none of its registers later than
+0.08 ns. The incremental routing reroutes the changed clock nets, the third
+round repairs on a fresh extraction without touching the tree, and the new
+delay cells are locked with the tree.
+
+The delay cells are sized by their delay as measured on the extraction of
+the first trial round, from the cell's input to the clock input of the node
+it drives, at the slow corner: ``sg13g2_buf_8`` 0.11 to 0.16 ns,
+``sg13g2_buf_1`` 0.17 to 0.22 ns, ``sg13g2_dlygate4sd1_1`` 0.29 to 0.33 ns.
+No buffer adds less than about 0.1 ns there. The first trial round used the
+macro branch's table (``sg13g2_buf_1`` at 0.06 ns), and its delay cells
+added about 0.24 ns each; that round is not kept. Hoists came out within
+about 30% of their predicted gain (0.218 predicted, 0.272 ns measured for
+the 329 registers below ``delaybuf_43``); hoists inside a gated subtree,
+which load its root with more buffers, gave about 0.10 ns of 0.15 ns
+predicted. The second round corrects the first on its extraction.
+
+Trial on the routed database of the run of commit 23e35ab, post-route
+rounds and fill of commit ca18eb9 (register arrivals on the extraction,
+slow corner, late arrivals):
+
+================================  =========  ===========  ======================================
+post-route round                  skew       predicted    moves
+================================  =========  ===========  ======================================
+before (as routed)                0.611 ns   --           --
+round 1 (balance, repair, route)  0.409 ns   0.334 ns     32 hoists, 5 buffers removed, 27 delay cells
+round 2 (balance, repair, route)  0.407 ns   0.379 ns     26 hoists, 5 buffers removed, 56 delay cells
+round 3 (repair, route)           0.407 ns   --           none in the tree
+================================  =========  ===========  ======================================
+
+The clock report on the final database of that trial (``make
+clock-report``, extracted):
+
+========================================  ==================  ==================  ==================
+figure                                    slow                typical             fast
+========================================  ==================  ==================  ==================
+core_clk register skew                    0.388 (0.41)        0.252 (0.30)        0.169 (0.25)
+core_clk mean register insertion          2.848 (3.5)         1.821 (2.5)         1.252 (2.0)
+gated minus free branches                 -0.012 (0.10)       -0.019 (0.08)       -0.033 (0.06)
+port registers from the mean              0.104 (0.25)        0.071 (0.20)        0.054 (0.17)
+macro branch lead                         0.566 (0.4-0.6)     0.362 (0.28-0.45)   0.246 (0.20-0.35)
+========================================  ==================  ==================  ==================
+
+Every figure lies inside the budget (in brackets) at every corner. The
+third round's routed timing at 8.196 ns was setup +0.147 ns and hold
++0.123 ns at slow, +0.020 ns at fast, on its extraction. What remains of
+the skew is one register of the window gate at 2.780 ns, whose leaf also
+drives later registers, and the pilot capture gate of macro 6 at up to
+3.187 ns, which lies more than the hoist distance (600 um) from every
+buffer upstream that has room. The routed result of the whole run of commit
+ca18eb9 is in the closure runs.

@@ -334,8 +334,8 @@ antenna diodes        0        0       0       340        391      396       396
 total                 36,600   51,050  54,468  55,569     55,620   55,710    55,710
 ====================  =======  ======  ======  =========  =======  ========  ======
 
-Release run (commit 23e35ab)
-----------------------------
+Release candidate run (commit 23e35ab)
+--------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 7faf076,
 with the ECO round script of commit 23e35ab taken in before the ECO half
@@ -362,4 +362,90 @@ Then, on the same build folder:
 
 Every own check and fault run passed on both databases except the clock
 report, which failed register skew as on the run of commit 7d67e16.
+Release 1.0 was first named at this commit; it moved to commit ca18eb9
+once the clock report passed there (below).
+
+Release run (commit ca18eb9)
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ca18eb9,
+which adds the balance of the clock branches on the extraction to the
+post-route rounds (runs: clock tree). It took 115 minutes, 86 of them up to
+the base's sign-off verdict. Every stage up to detailed routing repeated the
+run of commit 23e35ab to the printed figure; from the first post-route round
+on, every figure repeated the trial of the balance on that run's routed
+database.
+
+.. code-block:: text
+
+   clock_balance: registers 2.792 to 3.402 ns, skew 0.611 ns, free branches' mean 2.996 ns (slow, extracted)
+   clock_balance: 32 hoisted, 5 buffers left without load removed, 27 delay cells added, 61 clock nets rewired; predicted registers 2.792 to 3.126 ns, skew 0.334 ns
+   clock_balance: registers 2.782 to 3.191 ns, skew 0.409 ns, free branches' mean 2.998 ns (slow, extracted)
+   clock_balance: 26 hoisted, 5 buffers left without load removed, 56 delay cells added, 95 clock nets rewired; predicted registers 2.812 to 3.191 ns, skew 0.379 ns
+   post_route: round 3 routed at 8.196 ns: setup WNS 0.147 ns TNS 0.00 ns (slow), hold WNS 0.123 ns (slow) 0.020 ns (fast), 0 slew or capacitance violations
+   SIGNOFF PASS icic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock_report: PASS every figure inside the clock budget at slow
+   clock_report: PASS every figure inside the clock budget at typ
+   clock_report: PASS every figure inside the clock budget at fast
+   touched: 0 of 55830 standard-cell instances of the base (fill cells left out), 0.00% against at most 4.0%
+   SIGNOFF PASS icic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check and fault run passed on both databases (clock-report,
+check-layout, scan-sim, reset-x-sim, views-check and their fault runs, and
+touched with its fault run on the ECO), and the make target ended with
+status 0.
+
+===========================================  ==================  ==================
+figure (sign-off command unless stated)      commit 23e35ab      commit ca18eb9
+===========================================  ==================  ==================
+setup at 8.51 ns, slow, func and mbist       +0.333 ns           +0.461 ns
+setup at 8.196 ns (ECO revision)             +0.019 ns           +0.147 ns
+hold, fast                                   +0.004 ns           +0.056 ns
+register skew, clock report, slow            0.589 ns            0.388 ns
+register skew, typical / fast                0.394 / 0.277 ns    0.252 / 0.169 ns
+gated minus free branches, slow              +0.013 ns           -0.012 ns
+port-register skew, slow                     0.246 ns            0.173 ns
+clock-pin slew, typical                      145.3 ps            145.4 ps
+clock buffers (cell count)                   2,383               2,456
+hold cells (cell count)                      1,036               1,083
+power, base / ECO                            82.5 / 85.7 mW      83.0 / 86.1 mW
+===========================================  ==================  ==================
+
+The worst hold path is now ``u_pilot_store.g_din[2].real_extended[8]_reg``
+to the A_DIN input of the pilot macro b2_k0 at the fast corner
+(+0.056 ns), and the worst scan path +0.061 ns. The scan path that held
++0.004 ns in the run of commit 23e35ab is repaired: the third post-route
+round repairs on an extraction in which no net's parasitics were replaced
+by an estimate.
+
+Then, on the same build folder:
+
+.. code-block:: text
+
+   signoff run signoff/icic.toml --release -j 4 --out build/signoff/release_icic
+   SIGNOFF PASS icic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/icic_eco.toml --release -j 4 -D base_cells=55830 --out build/signoff/release_icic_eco
+   SIGNOFF PASS icic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules passed on both GDS files of this run (runs: extra
+DRC rules).
+
+Cell count by kind of this run (``make cell-count``; macros and fill apart):
+
+====================  =======  ======  ======  =========  =======  ========  ======
+Kind                  synth    place   tree    gl. route  route    post-rt.  final
+====================  =======  ======  ======  =========  =======  ========  ======
+logic                 28,851   28,843  28,843  28,843     28,843   28,843    28,843
+scan flip-flops       7,680    7,680   7,680   7,680      7,680    7,680     7,680
+clock buffers         0        0       2,383   2,383      2,383    2,456     2,456
+clock gates           67       67      67      67         67       67        67
+hold cells            0        0       858     951        951      1,083     1,083
+repair buffers        0        6,749   6,926   7,594      7,594    7,594     7,594
+port buffers          0        543     543     543        543      543       543
+tie cells             2        7,168   7,168   7,168      7,168    7,168     7,168
+antenna diodes        0        0       0       340        391      396       396
+total                 36,600   51,050  54,468  55,569     55,620   55,830    55,830
+====================  =======  ======  ======  =========  =======  ========  ======
+
+The ECO's share of 4% is counted on the final 55,830 standard cells.
 ``runs/signoff.csv`` and ``runs/layout.png`` are from this run.

@@ -94,10 +94,10 @@ equivalent to the synthesized netlist and matches the frozen RTL. Gate
 simulation and the record were not run again. None of this is a whole
 ``make signoff`` of the ECO revision.
 
-ECO rounds of the release run
------------------------------
+ECO rounds of the release candidate run
+---------------------------------------
 
-On the release run (commit 23e35ab) the routed base already met 8.196 ns,
+On the release candidate run (commit 23e35ab) the routed base already met 8.196 ns,
 because the flow repairs the base at that period. Each of the three rounds
 read a fresh extraction, timed every mode at the three corners, ran the
 repairs, filled again and wrote its own database. None changed a cell.
@@ -128,3 +128,40 @@ func, mbist: hold         +0.106 ns    +0.045 ns    +0.004 ns
 scan_shift: setup         +17.932 ns   +20.297 ns   +21.571 ns
 scan_shift: hold          +0.108 ns    +0.045 ns    +0.004 ns
 ========================  ===========  ===========  ===========
+
+ECO rounds of the release run
+-----------------------------
+
+On the release run (commit ca18eb9) the routed base met 8.196 ns with more
+margin than before, setup +0.147 ns at slow in func and mbist and hold
++0.056 ns at fast, because the balanced tree narrowed the register skew
+from 0.589 to 0.388 ns and the third post-route round repaired hold on a
+clean extraction. Each of the three ECO rounds read a fresh extraction,
+timed every mode at the three corners, ran the repairs, filled again and
+wrote its own database. None found a miss or changed a cell.
+
+.. code-block:: text
+
+   eco: round 1 start at 8.196 ns: setup WNS 0.147 ns TNS 0.00 ns (slow) 2.284 ns (typical), hold WNS 0.056 ns (fast), 0 slew or capacitance violations
+   eco: round 1 repaired, new wires estimated at 8.196 ns: setup WNS 0.147 ns TNS 0.00 ns (slow) 2.284 ns (typical), hold WNS 0.056 ns (fast), 0 slew or capacitance violations
+   eco: round 3 repaired, new wires estimated at 8.196 ns: setup WNS 0.147 ns TNS 0.00 ns (slow) 2.284 ns (typical), hold WNS 0.056 ns (fast), 0 slew or capacitance violations
+   touched: 0 added, 0 removed, 0 resized, 0 moved
+   touched: 0 of 55830 standard-cell instances of the base (fill cells left out), 0.00% against at most 4.0%
+
+The worst setup endpoint is ``stream_data[22]_reg/D`` from ``turn[0]_reg``
+(+0.147 ns at slow), and the worst hold endpoint the A_DIN[56] input of the
+pilot macro b2_k0 (+0.056 ns at fast). The repair's hold margin of 0.05 ns
+holds on every path.
+
+========================  ===========  ===========  ===========
+after the last round      slow         typical      fast
+========================  ===========  ===========  ===========
+func, mbist: setup        +0.147 ns    +2.260 ns    +2.728 ns
+func, mbist: hold         +0.123 ns    +0.086 ns    +0.056 ns
+scan_shift: setup         +17.932 ns   +20.297 ns   +21.571 ns
+scan_shift: hold          +0.195 ns    +0.118 ns    +0.061 ns
+========================  ===========  ===========  ===========
+
+The sign-off command's figures on the ECO database are the same to the
+picosecond (setup +0.14692 ns, hold +0.055854 ns). The rounds' editing path
+was last exercised on the trial database of commit d57810d (above).
