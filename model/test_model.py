@@ -29,6 +29,25 @@ def test_reference_sequences():
     assert pilot_signs(DVB_T2, 4)[:11] == [-1] * 11
 
 
+# Segment starting values D1 to D11 from ARIB STD-B31, Transmission System for
+# Digital Terrestrial Television Broadcasting, section 3.13.1
+ISDB_T_SEGMENT_STARTS = (
+    ("mode 1", "segment 9", 108, "11011001111"),
+    ("mode 1", "segment 7", 216, "01101011110"),
+    ("mode 2", "segment 5", 648, "11001000010"),
+    ("mode 3", "segment 5", 1296, "01110001001"),
+)
+
+
+@pytest.mark.parametrize("mode, segment, carrier, expected", ISDB_T_SEGMENT_STARTS)
+def test_isdbt_segment_starting_values(mode, segment, carrier, expected):
+    # Read the register with D11 at the segment's first carrier and D1 ten carriers on
+    state = bits(reversed(reference_bits(ISDB_T, 11, carrier)))
+    print(f"ISDB-T {mode} {segment}, carrier {carrier}: D1 to D11 = {state}, "
+          f"standard {expected}")
+    assert state == expected
+
+
 def test_guard_factors():
     for code, fraction in enumerate(GUARD_INTERVALS):
         expected = round(65536 / (1 + fraction))
