@@ -122,22 +122,57 @@ the factor of the table.
 Pilot reference sequences
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pilot of carrier k carries the sign s(k) = 1 - 2 w(k). The bits w(k) come
-from an 11-bit linear feedback shift register that starts with all ones at
-carrier 0 and steps once per carrier, after EN 302 755, section 9.2.2, and the
-LFSR lecture notes (ECSE-323 Sequential Testing Lecture 2, "Built-In
-Self-Test"):
+The pilot of carrier k carries the sign s(k) = 1 - 2 w(k). Both standards
+use the same sequence, w(k) = 1 for k < 11 and w(k) = w(k-9) XOR w(k-11),
+after EN 302 755, section 9.2.2, ARIB STD-B31, section 3.13.1, and the LFSR
+lecture notes (ECSE-323 Sequential Testing Lecture 2, "Built-In
+Self-Test"). Its first 24 bits are 1111 1111 1110 0000 0000 1100. The bits
+come from an 11-bit linear feedback shift register that is loaded at the
+first carrier of every symbol and steps once per carrier.
 
-* DVB-T2, generator x^11 + x^2 + 1: w(k) = 1 for k < 11, and
-  w(k) = w(k-9) XOR w(k-11).
-* ISDB-T, generator x^11 + x^9 + 1: w(k) = 1 for k < 11, and
-  w(k) = w(k-2) XOR w(k-11).
+The two standards draw this register in opposite directions, so their
+generators read differently. EN 302 755 writes x^11 + x^2 + 1, and
+ARIB STD-B31 writes x^11 + x^9 + 1. In the drawing of ARIB STD-B31 the stages
+are numbered D1 to D11 from the input, stages 9 and 11 feed stage 1, and
+stage 11 is the output. A state is written as the string D1 to D11, and at
+carrier c it holds w(c) in D11 and w(c+10) in D1.
 
-The first 24 bits of the DVB-T2 sequence are 1111 1111 1110 0000 0000 1100.
-ISDB-T specifies one starting state per segment. The block runs a single
-sequence across the band from carrier 0 instead. This is an open point of the
-design: the per-segment starting states of ARIB STD-B31, section 3.13.1, have
-not been compared with it.
+.. table:: Stages of the reference sequence register
+
+   ========  ==========================  ===================
+   stage     holds at carrier c          ``sequence_state``
+   ========  ==========================  ===================
+   D11       w(c), the output            bit 0
+   D9        w(c+2), the feedback tap    bit 2
+   D1        w(c+10), the newest bit     bit 10
+   ========  ==========================  ===================
+
+The new bit w(c+11) is D11 XOR D9 in both standards. The register is loaded
+with all ones, the state of carrier 0 of the standard's reference band. In
+DVB-T2 8K with normal carriers the reference band starts 48 carriers below
+the block's carrier 0 (see Symbol parameters), so the register is loaded with
+the state of carrier 48 instead, 01101111111 as D1 to D11.
+
+ARIB STD-B31 gives a starting value for every segment. These values are the
+one sequence continued across the band in frequency order. From the lower
+band edge the segments are 11, 9, 7, 5, 3, 1, 0, 2, 4, 6, 8, 10 and 12, with
+108, 216 or 432 carriers each in Mode 1, 2 or 3. The segment in place p,
+counted from 0 at the lower edge, therefore starts with the state of carrier
+p times the segment width. The block runs the sequence across the whole band
+from carrier 0 and is not loaded again at a segment boundary, which gives
+exactly the standard's value at every segment. The model test compares four
+of them.
+
+.. table:: Segment starting values checked by the model test
+
+   ======  =======  =============  =============
+   mode    segment  first carrier  D1 to D11
+   ======  =======  =============  =============
+   1       9        108            11011001111
+   1       7        216            01101011110
+   2       5        648            11001000010
+   3       5        1296           01110001001
+   ======  =======  =============  =============
 
 In DVB-T2 every pilot of symbol l is also inverted by the frame PN chip p(l)
 of EN 302 755, section 9.2.2. Only the change of sign from one stored symbol

@@ -44,12 +44,13 @@ def pilot_pattern(standard, pattern):
     return dx, dy, period, (period // 3).bit_length() - 1
 
 
+# Both standards run w(k) = w(k-9) XOR w(k-11). ARIB STD-B31 draws the same
+# register as x^11 + x^9 + 1, numbering its stages from the input end.
 def reference_bits(standard, count, offset=0):
-    tap = 9 if standard == DVB_T2 else 2
     bits = [1] * 11
     while len(bits) < count + offset:
         k = len(bits)
-        bits.append(bits[k - tap] ^ bits[k - 11])
+        bits.append(bits[k - 9] ^ bits[k - 11])
     return bits[offset:offset + count]
 
 

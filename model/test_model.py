@@ -21,7 +21,7 @@ def bits(values):
 def test_reference_sequences():
     print("checking the first 24 bits of both pilot reference sequences")
     assert bits(reference_bits(DVB_T2, 24)) == "111111111110000000001100"
-    assert bits(reference_bits(ISDB_T, 24)) == "111111111110011001100101"
+    assert bits(reference_bits(ISDB_T, 24)) == "111111111110000000001100"
 
     print("checking that 8K normal starts the DVB-T2 sequence 48 carriers in")
     signs = pilot_signs(DVB_T2, 3)[:11]

@@ -29,3 +29,109 @@ segment's first carrier. On the 1.0 model
    FAILED model/test_model.py::test_isdbt_segment_starting_values[mode 2-segment 5-648-11001000010]
    FAILED model/test_model.py::test_isdbt_segment_starting_values[mode 3-segment 5-1296-01110001001]
    4 failed, 12 passed in 1.00s
+
+Fix
+---
+
+The model's ``reference_bits`` now takes the w(k-9) tap in both standards.
+The older test of the first 24 bits of each sequence had the 1.0 ISDB-T
+value, 111111111110011001100101, written into it and shared the error. It now
+expects 111111111110000000001100 for ISDB-T, the same bits as DVB-T2. The
+start offset of DVB-T2 8K normal carriers is unchanged. With the corrected
+model every test passes:
+
+.. code-block:: text
+
+   ISDB-T mode 1 segment 9, carrier 108: D1 to D11 = 11011001111, standard 11011001111
+   ISDB-T mode 1 segment 7, carrier 216: D1 to D11 = 01101011110, standard 01101011110
+   ISDB-T mode 2 segment 5, carrier 648: D1 to D11 = 11001000010, standard 11001000010
+   ISDB-T mode 3 segment 5, carrier 1296: D1 to D11 = 01110001001, standard 01110001001
+   16 passed in 0.98s
+
+In ``icic_pilot`` the feedback is ``sequence_used[0] ^ sequence_used[2]`` for
+both standards, and no other line of the RTL changed. ``desc_standard``
+stays an input, because the start select of DVB-T2 8K normal carriers and
+the frame sign test still read it. The testbench reads the expected carriers
+from the vectors and holds no model of the sequence, so it needed no change.
+
+Test vectors
+------------
+
+The vectors were written again with ``python3 model/generate_cases.py``. The
+transmitted pilots of the ISDB-T symbols now carry the standard's signs, and
+the channel and the 12-bit scaling spread that change to nearly every
+carrier. Every case with ISDB-T symbols changed in both its input and its
+expected output, and every DVB-T2 case came out byte-identical, as
+``git diff`` shows. The files ``meta.hex`` and ``symbols.hex`` did not change
+in any case.
+
+.. table:: Carrier words changed per case
+
+   =============  =========  ===========  ============  ============
+   case           standard   words        in.hex        out.hex
+   =============  =========  ===========  ============  ============
+   isdbt_gi       ISDB-T     56,200       46,556        48,432
+   isdbt_mode2    ISDB-T     56,180       52,297        53,259
+   core_reset     ISDB-T     67,440       58,157        59,524
+   short          both       27,096       16,975        17,133
+   workload       DVB-T2     unchanged
+   pp8            DVB-T2     unchanged
+   t2_frames      DVB-T2     unchanged
+   config_change  DVB-T2     unchanged
+   hreset         DVB-T2     unchanged
+   selftest       DVB-T2     unchanged
+   align          DVB-T2     unchanged
+   enable         DVB-T2     unchanged
+   =============  =========  ===========  ============  ============
+
+Bench, coverage and mutants
+---------------------------
+
+The run was ``signoff run signoff/icic.toml --only
+lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench_fn``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  coverage     3 of 3 items passed, 28 s
+   PASS  mutants      2 of 2 items passed, 161 s
+   figures: bench_symbol_cycles=27652
+   SIGNOFF PARTIAL icic (not signed off): 5 passed; not run: gatesim, size, ...
+
+.. table:: Bench figures of release 1.1
+
+   =========================  ==============================  ========
+   figure                     value                           bar
+   =========================  ==============================  ========
+   bench runs passed          12 of 12
+   symbol_cycles              27,652 (workload)
+   line coverage              99.7 % (1,472 of 1,476)         90 %
+   branch coverage            99.5 % (640 of 643)             90 %
+   mutants caught             96.7 % (29 of 30)               85 %
+   control mutants caught     95 % (19 of 20)                 70 %
+   =========================  ==============================  ========
+
+The two surviving mutants are the same as in the 1.0 release run, and
+neither lies in the pilot extractor. One is the input stage's survivor
+that ``make prove-input`` covers. The other holds ``queue_push`` at 1 in the
+completion flags of the delay line's symbol queue. It can only change the
+flag of a second queued symbol, and the queue never holds two symbols when a
+last carrier enters, because the delay line keeps 256 carriers per branch
+and the shortest symbol has 853. No test was added for it, and this was not
+proved.
+
+To see that the vectors catch the fault, the same bench was run on a scratch
+copy that holds the 1.0 feedback line and the new vectors
+(``signoff run signoff/icic.toml --only bench -j 8``). The three runs that
+compare ISDB-T carriers fail. The self-test fault run names the case
+``short`` but sends DVB-T2 traffic of its own, so it passes with the eight
+DVB-T2 runs:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 16 items passed, 21 s
+           fail run/test=guard,case=isdbt_gi: BENCH FAIL: 200 errors, after: [107.022 us] ERROR: branch 0, symbol 2, carrier 0: got 101b198, expected 10261a4 (frame, first, I, Q)
+           fail run/test=core_reset,case=core_reset: BENCH FAIL: 200 errors, after: [107.022 us] ERROR: branch 0, symbol 2, carrier 0: got 1fe0f13, expected 1fd6f13 (frame, first, I, Q)
+           fail run/test=selftest_reset,case=short,seed=7: BENCH FAIL: 200 errors, ...
