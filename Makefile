@@ -9,22 +9,43 @@ BUILD := build/flow
 BASE_BUILD := build/flow
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
+OPENROAD_PYTHON := openroad -python -no_init -exit
 SIGNOFF_CONFIG ?= signoff/icic.toml
-DESIGN_JSON ?= design.json
+# The flow builds the routed base of release 1.0 from its own sources; the
+# corrected RTL is synthesized apart for the proofs of release 1.1
+RELEASE_1_0 := build/release_1_0
+START_DESIGN := $(RELEASE_1_0)/design.json
+DESIGN_JSON ?= $(START_DESIGN)
 export ICIC_DESIGN := $(DESIGN_JSON)
 export ICIC_BUILD_DIR = $(BUILD)
 
-RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>/dev/null)
+START_RTL_FILES := $(filter-out rtl/icic_pilot.sv,$(RTL_FILES)) $(RELEASE_1_0)/rtl/icic_pilot.sv
+SYNTH_RTL_FILES := $(if $(filter $(START_DESIGN),$(DESIGN_JSON)),$(START_RTL_FILES),$(RTL_FILES))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
 .PHONY: synth floorplan pdn place cts groute route post-route final gds views views-check views-check-fault eco eco-gds eco-views clock-report cell-count prove-input touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
+# Release 1.0 sources: the RTL with the change of release 1.1 taken out
+# Each file is replaced only when its content changes, so that a newer
+# corrected RTL does not rebuild the base
+$(RELEASE_1_0)/rtl/icic_pilot.sv: rtl/icic_pilot.sv eco/pilot_sequence.patch eco/release_1_0.sha256
+	@mkdir -p $(@D)
+	patch -s -R -p1 -o - rtl/icic_pilot.sv < eco/pilot_sequence.patch > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	sha256sum -c eco/release_1_0.sha256
+
+$(START_DESIGN): design.json $(RELEASE_1_0)/rtl/icic_pilot.sv
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); f=d["files"]; i=f.index("rtl/icic_pilot.sv"); f[i]=sys.argv[2]; json.dump(d,open(sys.argv[3],"w"),indent=2)' \
+	  design.json $(RELEASE_1_0)/rtl/icic_pilot.sv $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # Synthesis
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
+$(BUILD)/synth.v: flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(SYNTH_RTL_FILES)
 	@mkdir -p $(LOGS)
 	TMPDIR=/tmp yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 
@@ -90,6 +111,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_2_post_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^check:'
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+$(BUILD)/route_repair.guide: $(BUILD)/6_2_post_route.odb ;
 $(BUILD)/reports/scan_chains.txt: $(BUILD)/4_2_resized.odb ;
 
 # GDS from the final DEF and the kit's layouts
@@ -97,6 +119,109 @@ gds: $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/stream_gds.log
+
+# Release 1.1: the reference sequence tap mended on the routed 1.0 base by
+# metal and vias alone. The rebuilt start must equal the 1.0 release
+# database exactly; then the pins that choose the tap are found in the cone
+# of the feedback register, tied to a tie cell's net, proved against the
+# resynthesized corrected RTL, and joined to it by one path on named layers.
+BASE := build/base
+RESYNTH := build/resynth
+ROUTE_LAYERS := Metal2-Metal5
+TIE_PATH_LAYERS := Metal2-Metal3
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: base base-gds base-views start-check start-check-fault rewired-equiv-fault resynth lef-compare eco-metal-only
+base: $(BASE)/6_final.odb
+start-check: $(BUILD)/reports/start_digest.txt
+resynth: $(RESYNTH)/synth.v
+
+$(BUILD)/reports/start_digest.txt: $(BUILD)/6_final.def eco/def_digest.py eco/release_1_0.digest
+	python3 eco/def_digest.py $(BUILD)/6_final.def --name base --check eco/release_1_0.digest | tee $@
+
+# The same compare on a copy of the start with one cell moved a site
+start-check-fault: $(BUILD)/6_final.odb eco/fault_start.tcl
+	@mkdir -p $(BUILD)/fault
+	FAULT_INPUT=$(BUILD)/6_final.odb FAULT_OUTPUT=$(BUILD)/fault/moved_cell.def $(OPENROAD) eco/fault_start.tcl > $(LOGS)/fault_start.log 2>&1
+	grep '^fault_start:' $(LOGS)/fault_start.log
+	if python3 eco/def_digest.py $(BUILD)/fault/moved_cell.def --name base --check eco/release_1_0.digest > $(LOGS)/start_check_fault.log 2>&1; then \
+	  echo "start-check-fault: the compare passed a start with one cell moved"; exit 1; \
+	fi
+	grep '^def_digest: FAIL ' $(LOGS)/start_check_fault.log
+	@echo "start-check-fault: the compare failed on the moved cell, as it must"
+
+# The same proof on the unchanged start, which must fail on the feedback
+# register alone
+rewired-equiv-fault: $(BUILD)/6_final.odb $(RESYNTH)/synth.v $(SIGNOFF_CONFIG)
+	if signoff run $(SIGNOFF_CONFIG) --only equiv -j 8 -D layout=$(BUILD)/6_final --out build/signoff/rewired_equiv_fault \
+	  > $(LOGS)/rewired_equiv_fault.log 2>&1; then \
+	  echo "rewired-equiv-fault: the proof passed the start, whose tap is not tied"; exit 1; \
+	fi
+	grep -E "fail registers: 1 of [0-9]+ registers' next states differ .*: u_pilot.sequence_state\[10\]_reg$$" $(LOGS)/rewired_equiv_fault.log
+	@echo "rewired-equiv-fault: the proof failed on the start's feedback register, as it must"
+
+ifneq ($(BUILD),$(RESYNTH))
+$(RESYNTH)/synth.v: design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl
+	$(MAKE) --no-print-directory BUILD=$(RESYNTH) DESIGN_JSON=design.json $@
+endif
+
+ifneq ($(BUILD),$(BASE))
+$(BASE)/reports/tap_pins.txt: $(BUILD)/reports/start_digest.txt $(BUILD)/6_final.v eco/find_tap_pins.py
+	@mkdir -p $(BASE)/logs $(BASE)/reports
+	python3 eco/find_tap_pins.py $(BUILD)/6_final.v $(CELL_LIBERTY) --register '\u_pilot.sequence_state[10]_reg' \
+	  --select desc_standard --output $@ 2>&1 | tee $(BASE)/logs/find_tap_pins.log
+
+$(BASE)/rewired.odb $(BASE)/reports/rewired_pins.txt &: $(BASE)/reports/tap_pins.txt eco/metal_fix.py
+	STEP=rewire PATH_LAYERS=$(TIE_PATH_LAYERS) START_DB=$(BUILD)/6_final.odb START_DEF=$(BUILD)/6_final.def PINS=$(BASE)/reports/tap_pins.txt \
+	  REPORT=$(BASE)/reports/rewired_pins.txt OUTPUT=$(BASE)/rewired.odb \
+	  $(OPENROAD_PYTHON) eco/metal_fix.py 2>&1 | tee $(BASE)/logs/rewire.log | grep '^metal_fix:'
+
+# Prove the rewired netlist, before any wire is added, against the
+# resynthesized corrected RTL
+$(BASE)/reports/rewired_equiv.txt: $(BASE)/rewired.odb $(RESYNTH)/synth.v $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only equiv -j 8 -D layout=$(BASE)/rewired --out build/signoff/rewired_equiv 2>&1 \
+	  | tee $(BASE)/logs/rewired_equiv.log | tail -3
+	python3 -c 'import json,sys; s=json.load(open(sys.argv[1]))["checks"]["equiv"]["status"]; print("rewired netlist: equiv", s); sys.exit(s != "pass")' \
+	  build/signoff/rewired_equiv/report.json | tee $@
+
+$(BASE)/reports/tie_path.txt $(BASE)/route_repair.guide &: $(BASE)/reports/rewired_equiv.txt $(BUILD)/route_repair.guide eco/metal_fix.py
+	STEP=route REWIRED_DB=$(BASE)/rewired.odb REPORT=$(BASE)/reports/rewired_pins.txt \
+	  GUIDES=$(BUILD)/route_repair.guide BASE_GUIDES=$(BASE)/route_repair.guide \
+	  ROUTE_LAYERS=$(ROUTE_LAYERS) PATH_LAYERS=$(TIE_PATH_LAYERS) PATH_ITERATIONS=3 PATH_MARGIN_DBU=2000 \
+	  PATH_GUIDE=$(BASE)/path.guide PATH_DRC=$(BASE)/reports/path_drc.rpt PATH_DEF=$(BASE)/path_scratch.def \
+	  PATH_FILE=$(BASE)/reports/tie_path.txt \
+	  $(OPENROAD_PYTHON) eco/metal_fix.py > $(BASE)/logs/tie_path.log 2>&1; \
+	status=$$?; grep -E '^metal_fix:|Number of violations' $(BASE)/logs/tie_path.log; exit $$status
+
+$(BASE)/6_final.odb $(BASE)/6_final.def $(BASE)/6_final.v $(BASE)/reports/changed_masks.txt &: \
+  $(BASE)/reports/tie_path.txt eco/metal_fix.py eco/compare_layers.py
+	STEP=attach REWIRED_DB=$(BASE)/rewired.odb REPORT=$(BASE)/reports/rewired_pins.txt \
+	  PATH_FILE=$(BASE)/reports/tie_path.txt OUTPUT=$(BASE)/6_final.odb \
+	  $(OPENROAD_PYTHON) eco/metal_fix.py 2>&1 | tee $(BASE)/logs/attach.log | grep -E '^metal_fix:|ANT-000'
+	python3 eco/compare_layers.py $(BUILD)/6_final.def $(BASE)/6_final.def --pins $(BASE)/reports/rewired_pins.txt \
+	  --report $(BASE)/reports/changed_masks.txt
+	cp $(BUILD)/reports/scan_chains.txt $(BASE)/reports/scan_chains.txt
+
+$(BASE)/reports/scan_chains.txt: $(BASE)/6_final.odb ;
+endif
+
+# The GDS, views and own checks of base 1.1 with its folder as the build
+# folder, its database taken as made
+BASE_MAKE := $(MAKE) --no-print-directory BUILD=$(BASE) VIEW_PERIOD=$(firstword $(PERIODS)) \
+  -o $(BASE)/6_final.odb -o $(BASE)/6_final.def -o $(BASE)/6_final.v -o $(BASE)/reports/scan_chains.txt
+base-gds: $(BASE)/6_final.odb
+	$(BASE_MAKE) gds
+base-views: $(BASE)/6_final.odb
+	$(BASE_MAKE) views views-check
+
+# The abstract of each release 1.1 revision against release 1.0's
+lef-compare: $(BUILD)/views/icic.lef base-views eco-views
+	@mkdir -p $(BASE)/reports
+	: > $(BASE)/reports/lef_compare.txt
+	for lef in $(BASE)/views/icic.lef $(ECO)/views/icic.lef; do \
+	  if cmp -s $(BUILD)/views/icic.lef $$lef; then echo "lef-compare: $$lef equals the release 1.0 abstract $(BUILD)/views/icic.lef"; \
+	  else echo "lef-compare: FAIL $$lef differs from the release 1.0 abstract $(BUILD)/views/icic.lef"; fi; \
+	done | tee $(BASE)/reports/lef_compare.txt
+	! grep -q FAIL $(BASE)/reports/lef_compare.txt
 
 # Hand-off views: LEF, netlist, and SPEF and Liberty per corner, SDC per mode
 # One extraction serves every corner, scaled in its header as sign-off does.
@@ -171,7 +296,7 @@ clock-report:
 cell-count: $(BUILD)/6_final.odb scripts/cell_count.tcl
 	$(OPENROAD) scripts/cell_count.tcl 2>&1 | tee $(LOGS)/cell_count.log | grep '^cell_count:'
 
-# Timing ECO to 8.196 ns on the routed base, three rounds, each on a fresh
+# Timing ECO to 8.196 ns on the routed base 1.1, three rounds, each on a fresh
 # extraction of the round before, with every mode timed before each round
 # and after the last
 ECO := build/eco
@@ -189,9 +314,9 @@ define eco_timing
 endef
 
 ifneq ($(BUILD),$(ECO))
-$(ECO)/6_final.odb: $(BUILD)/6_final.odb eco/round.tcl eco/timing.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_repair.guide eco/round.tcl eco/timing.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(ECO)/reports $(ECO)/logs
-	input=$(BUILD)/6_final.odb; guides=$(BUILD)/route_repair.guide; \
+	input=$(BASE)/6_final.odb; guides=$(BASE)/route_repair.guide; \
 	for round in $(ECO_ROUNDS); do \
 	  DB=$$input SPEF=$(ECO)/round_$$round.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_$$round.log 2>&1; \
 	  $(call eco_timing,$$input,$(ECO)/round_$$round.spef,round $$round before,round_$${round}); \
@@ -203,7 +328,7 @@ $(ECO)/6_final.odb: $(BUILD)/6_final.odb eco/round.tcl eco/timing.tcl flow/extra
 	DB=$$input SPEF=$(ECO)/final.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_final.log 2>&1; \
 	$(call eco_timing,$$input,$(ECO)/final.spef,after the last round,final); \
 	cp $$input $@; cp $${input%.odb}.def $(ECO)/6_final.def; cp $${input%.odb}.v $(ECO)/6_final.v
-	cp $(BUILD)/reports/scan_chains.txt $(ECO)/reports/scan_chains.txt
+	cp $(BASE)/reports/scan_chains.txt $(ECO)/reports/scan_chains.txt
 
 $(ECO)/6_final.v $(ECO)/6_final.def $(ECO)/reports/scan_chains.txt: $(ECO)/6_final.odb ;
 endif
@@ -217,9 +342,33 @@ eco-gds: $(ECO)/6_final.odb
 eco-views: $(ECO)/6_final.odb
 	$(ECO_MAKE) views views-check
 
-# Instances that the ECO added, removed, resized or moved, against 4%
+# Instances that the ECO added, removed, resized or moved, against 4% of
+# base 1.1
 touched: $(ECO)/6_final.odb scripts/touched_instances.tcl
-	$(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee $(LOGS)/touched.log | grep '^touched:'
+	@mkdir -p $(ECO)/logs
+	BASE_DB=$(BASE)/6_final.odb $(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee $(ECO)/logs/touched.log | grep '^touched:'
+
+# The ECO database against the release 1.0 ECO database, which equals the
+# 1.0 base (eco/release_1_0.digest): its cells by the touched-instance list,
+# and its masks by the sign-off command's frozen check with the layers of
+# base 1.1
+ECO_METAL_CONFIG := build/eco_metal_only/icic_eco_metal_only.toml
+BASE_LAYERS_LINE := $(shell grep '^layers = ' $(SIGNOFF_CONFIG))
+eco-metal-only: $(ECO)/6_final.odb $(ECO)/6_final.gds $(BUILD)/reports/start_digest.txt scripts/touched_instances.tcl
+	@mkdir -p build/eco_metal_only
+	BASE_DB=$(BUILD)/6_final.odb TOUCHED_LIST=build/eco_metal_only/touched_instances.txt \
+	  $(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee build/eco_metal_only/touched.log | grep '^touched:'
+	grep -q '^touched: 0 of ' build/eco_metal_only/touched.log
+	{ echo 'name = "icic_eco_metal_only"'; sed -e '/^name = /d' -e 's|^start = "build/base/6_final.odb"$$|start = "build/flow/6_final.odb"|' \
+	    -e 's|^keep = \["logic", "pins", "outline", "clock_tree"\]$$|keep = ["base_layers", "pins", "outline", "clock_tree"]\n$(BASE_LAYERS_LINE)|' $(ECO_CONFIG); } \
+	  > $(ECO_METAL_CONFIG)
+	grep -qxF '$(BASE_LAYERS_LINE)' $(ECO_METAL_CONFIG)
+	grep -qx 'start = "build/flow/6_final.odb"' $(ECO_METAL_CONFIG)
+	grep -q '^keep = \["base_layers"' $(ECO_METAL_CONFIG)
+	signoff run $(ECO_METAL_CONFIG) --only frozen -D base_cells=$$(cat $(ECO)/base_cells.txt) --out build/signoff/icic_eco_metal_only 2>&1 \
+	  | tee build/eco_metal_only/frozen.log | tail -4
+	python3 -c 'import json,sys; s=json.load(open(sys.argv[1]))["checks"]["frozen"]["status"]; print("eco-metal-only: frozen against release 1.0", s); sys.exit(s != "pass")' \
+	  build/signoff/icic_eco_metal_only/report.json
 
 # The same on a copy of the ECO database with one instance in 20 moved
 touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touched.tcl
@@ -239,18 +388,24 @@ touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touche
 SIGNOFF_ARGS ?=
 ECO_CONFIG ?= signoff/icic_eco.toml
 OWN_CHECKS := clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault views-check views-check-fault
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-start signoff-base signoff-eco signoff-compare
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	for stage in signoff-start signoff-base signoff-eco signoff-compare; do \
+	  $(MAKE) --no-print-directory $$stage || { echo "signoff: $$stage failed"; status=1; }; \
+	done; \
 	exit $$status
 
-signoff-base: gds views
+# The rebuilt release 1.0 start, and its compare on a moved cell
+signoff-start: start-check
+	$(MAKE) --no-print-directory start-check-fault
+	$(MAKE) --no-print-directory rewired-equiv-fault
+
+signoff-base: base-gds base-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) layout-picture; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on the base"; status=1; }; \
+	  $(BASE_MAKE) $$check || { echo "signoff: $$check failed on the base"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -263,13 +418,16 @@ signoff-eco: eco-gds eco-views touched
 	done; \
 	exit $$status
 
+# Both revisions against release 1.0: the abstracts, and the ECO's masks
+signoff-compare: lef-compare eco-metal-only
+
 # The kit's extra DRC rules on the delivered GDS of each revision
 # They take about 50 minutes on this die, so they run outside make signoff,
 # once on each GDS. The configuration is each revision's own with the extra
 # rules switched on, written to the build folder; the results are in
 # build/signoff/icic_extra_rules and build/signoff/icic_eco_extra_rules.
 .PHONY: extra-drc eco-extra-drc
-extra-drc: gds
+extra-drc: base-gds
 	@mkdir -p build/extra_drc
 	{ echo 'name = "icic_extra_rules"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > build/extra_drc/icic_extra_rules.toml
 	grep -qx 'extra_rules = true' build/extra_drc/icic_extra_rules.toml

@@ -143,3 +143,47 @@ README.
      - The BIST address, data, mask and enables fan out from one controller to all 14 macros and carried 15 slew and 5 capacitance misses. A compare hung on the stores' capture outputs would load the path to the bank multiplexers.
      - Each macro gets its own buffer on every BIST input beside its pins before repair builds the rest of the tree, so hold delay lands on each macro's branch. The compare takes one XOR per capture bit and registers its result beside the macro.
      - Sign-off electrical check; placed timing of the bank multiplexer paths at 8.196 ns.
+
+The plan of release 1.1 (the ISDB-T pilot sequence, corrected on the routed
+databases by metal and vias alone) was reviewed in the same way against the
+requirements, the plan, the earlier findings and the implemented block.
+
+.. list-table:: Review of release 1.1
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-22
+     - serious
+     - The frozen check's ``layers`` names the layers that must stay unchanged. Naming the changed layers instead (Via1 to Metal3) fails the check at once on the new wire of the tie net, so base 1.1 could never pass.
+     - ``layers`` names every routing and cut layer that must stay unchanged (Via3 to TopMetal2). The changed masks are the ones left out.
+     - Sign-off of base 1.1: the frozen check with ``base_layers``, ``pins``, ``outline``, ``clock_tree`` and those layers kept. ``make eco-metal-only`` runs the same check on the ECO revision against release 1.0.
+   * - DR-23
+     - serious
+     - A trace from the data inputs of all 11 sequence registers also reaches the start select of DVB-T2 8K normal carriers and may reach an inverter of ``desc_standard`` that the frame-sign test shares. Tying such pins loads the 8K start state in ISDB-T or applies the carrier 0 sign test to ISDB-T symbols, and a tie of the wrong polarity breaks DVB-T2.
+     - Only pins in the cone of ``sequence_state[10]`` that take ``desc_standard`` (or a buffered or inverted copy) on gates whose output stays in that cone are candidates. The tie polarity comes from the gates' Liberty functions: the edited cone must equal the cone with ``desc_standard`` low for every value of its leaves. The rewired netlist is proved against the resynthesized corrected RTL before any wire is added, and the stage stops otherwise.
+     - ``eco/find_tap_pins.py`` (its printed candidates, pins and exhaustive check); the stage's proof ``build/base/reports/rewired_equiv.txt`` and its failure on the unchanged start (``make rewired-equiv-fault``); sign-off equiv and rtl on base 1.1; bench runs in DVB-T2 8K normal carriers (``workload``) and ISDB-T (``guard``, ``core_reset``).
+   * - DR-24
+     - serious
+     - The held wafers carry the 1.0 cells exactly. A rebuild accepted on matching sign-off figures can differ by one buffer a site away after a tool or kit change, and base 1.1 then passes ``base_layers`` against the rebuild while its metal misses that cell's pins on the wafers.
+     - The rebuilt start is compared with the committed digest of the 1.0 release database (``eco/release_1_0.digest``, the DEF from its die area on), and the metal fix depends on that compare.
+     - ``make start-check`` on every build, and ``make start-check-fault``, which moves one buffer by one site and must fail.
+   * - DR-25
+     - serious
+     - The flow's incremental routing deletes the whole wire of each touched net, routes it again on Metal2 to Metal5, may rip up neighbors (clock nets too) and repairs antennas with diodes. One diode on the new branch fails ``base_layers`` and ends the metal-only release.
+     - ``eco/metal_fix.py`` keeps every wire. It cuts only the dead pieces into each reconnected pin on the layers that the fix changes anyway, routes the one new path on a scratch copy with every other wire fixed, with Metal2 and Metal3 named, and adds that path to the tie net of the rewired database. It stops on a router violation, on any other wire changed on the scratch copy, on a layer outside the named ones and on an antenna violation. No diode is inserted.
+     - ``eco/compare_layers.py`` (only the two nets changed, one losing and one gaining wires, and the list of changed masks); sign-off of base 1.1: frozen, antenna and drc.
+   * - DR-26
+     - serious
+     - Run as in release 1.0, the 122 MHz configuration still names the 1.0 synthesis, design description and base, so equiv and rtl fail on ``sequence_state[10]`` and frozen (logic) fails on the moved pins.
+     - The ECO revision has its own configuration: base 1.1 as the frozen start, the resynthesized corrected RTL as the synthesis, the corrected design description. The ECO rounds read base 1.1 and its guides.
+     - Sign-off of ECO 1.1.
+   * - DR-27
+     - minor
+     - The plan said to fill the changed layers again, but the block has filler cells and no metal fill. The standard's whole table of 39 starting states would be an outside data set in the tests.
+     - Nothing is filled again. The model test types in the two Mode 1 states and one state each of Modes 2 and 3.
+     - Model test ``test_isdbt_segment_starting_values``, which fails on the 1.0 sequence (runs: ISDB-T pilot sequence).
