@@ -214,8 +214,6 @@ Known limitations
 - In DVB-T2, the sign of the frame's PN sequence is taken from carrier 0
   alone. A deep fade on that carrier inverts one branch's pilot history
   until the next frame.
-- In ISDB-T, the pilot signs are generated from one band-wide sequence. The
-  per-segment starting states of ARIB STD-B31 were not compared with it.
 
 Hierarchy
 ---------

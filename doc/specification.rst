@@ -580,15 +580,19 @@ Cancellation performance
 
 The reference model's tests measure the gain on a channel that changes
 linearly within the symbol (ISDB-T mode 1, c = 0.2 per FFT window, no
-smoothing, high SNR). With W = 4 the MER rises from 26.7 to 35.3 dB at GI
-1/32 and from 27.9 to 36.6 dB at GI 1/4, against 8.7 dB expected from the
+smoothing, high SNR). With W = 4 the MER rises from 26.7 to 35.2 dB at GI
+1/32 and from 27.9 to 36.5 dB at GI 1/4, against 8.7 dB expected from the
 leakage left outside the window. The same GI 1/4 signal normalized without
-the 1 + GI factor gains only 7.2 dB. With W = 3 the gain is 7.6 dB.
+the 1 + GI factor gains only 7.1 dB. With W = 3 the gain is 7.5 dB. These
+are the figures of release 1.1, whose pilot signs follow the standard; with
+the signs of release 1.0 the same ISDB-T signal loses 11.1 dB at W = 3
+(runs: ISDB-T pilot sequence).
 
-On the fading channels of the test vectors the gain is lower, 0.9 to 4.5 dB,
-because the three-symbol line and the smoother lag a fast channel and
-because P2 symbols and the first symbols of a frame use the previous frame's
-coefficients. Note that the sign change of the DVB-T2 frame PN sequence is
+On the fading channels of the test vectors the gain is lower, 0.8 to 4.3 dB
+per case as printed by ``model/generate_cases.py``, and -0.1 dB in the case
+``config_change``, because the three-symbol line and the smoother lag a fast
+channel and because P2 symbols and the first symbols of a frame use the
+previous frame's coefficients. Note that the sign change of the DVB-T2 frame PN sequence is
 taken from carrier 0 alone. A deep fade or a turn of more than 90 degrees at
 carrier 0 between two stored symbols inverts the pilots of that branch until
 its history is cleared, which costs 9 dB on two symbols of one branch in the

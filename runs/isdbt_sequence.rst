@@ -183,6 +183,6 @@ With the corrected signs the linear-channel figures of the model test move
 by 0.1 dB. At W = 4 the MER now rises from 26.7 to 35.2 dB at GI 1/32 and
 from 27.9 to 36.5 dB at GI 1/4, and the signal normalized without the
 1 + GI factor gains 7.1 dB. The section Cancellation performance of the
-specification still gives the 1.0 figures of 35.3, 36.6 and 7.2 dB. The
-README and the integration notes still list the per-segment states as
-uncompared.
+specification gave the 1.0 figures of 35.3, 36.6 and 7.2 dB at the time of
+this run, and the README and the integration notes listed the per-segment
+states as uncompared; both were brought up to date with release 1.1.
