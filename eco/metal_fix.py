@@ -284,6 +284,12 @@ def cut_pieces(paths, left_boxes, kept_boxes, allowed):
             break
         removed |= reached
         frontier |= set(node for index in reached for node in joins[index])
+
+    # A patch stays where a kept piece still lands, such as the landing of
+    # a via from a higher layer, whose area it makes up
+    kept_nodes = set(node for index in range(len(paths)) if index not in removed for node in joins[index])
+    removed -= {index for index in removed
+                if index not in left_vias and len(joins[index]) == 1 and joins[index] <= kept_nodes}
     return sorted(removed)
 
 
@@ -540,6 +546,15 @@ def route():
     if moved:
         stop(f"the router changed {len(moved)} other nets: {' '.join(moved[:10])}")
     print(f"metal_fix: every other net of the {len(before)} keeps its wires")
+
+    # Leave out the pieces that the tie net already has
+    # On the scratch copy the tie cell's pin moved to the path, so the
+    # router also lays the tie net's own wire near the cell again; added
+    # twice, its vias would stand on themselves.
+    existing = set(read_routes_text(before[tie_net]))
+    again = [text for text in paths if text in existing]
+    paths = [text for text in paths if text not in existing]
+    print(f"metal_fix: {len(again)} pieces of the route already on {tie_net} left out")
     with open(os.environ["PATH_FILE"], "w") as handle:
         handle.write(f"# Route from {tie_net} to its new pins, written by eco/metal_fix.py\n")
         for text in paths:
@@ -571,6 +586,10 @@ def attach():
         if not line.startswith("#"):
             tie_net = line.split()[3]
     net = block.findNet(tie_net)
+    existing = set(read_routes(os.environ["REWIRED_DB"].replace(".odb", ".def"), {tie_net})[tie_net]["paths"])
+    again = [text for text in paths if text in existing]
+    if again:
+        stop(f"{len(again)} pieces of the path are already on {tie_net}, first {again[0]}")
     scratch = odb.dbNet_create(block, PATH_NET)
     wire = odb.dbWire_create(scratch)
     encode(wire, paths, tech, block)

@@ -1,0 +1,165 @@
+Release 1.1: metal-only fix of the pilot sequence tap
+=====================================================
+
+Release 1.1 carries the corrected ISDB-T pilot sequence (runs: ISDB-T pilot
+reference sequence) into the routed databases of release 1.0 by metal and
+vias alone, so that wafers of the first stepping held before metal can take
+it. No cell is added, removed, resized or moved. Every figure below comes
+from the release 1.1 run, ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of commit 1d4aa3c (build folder empty at the start), unless a
+paragraph names another run.
+
+Start: the 1.0 base rebuilt and compared
+----------------------------------------
+
+``make`` builds the routed 1.0 base in ``build/flow`` from the 1.0 sources:
+``eco/pilot_sequence.patch`` is taken out of ``rtl/icic_pilot.sv`` (the
+result is checked against ``eco/release_1_0.sha256``) and the rest of the
+RTL, the constraints and the flow are the committed ones, which the fix does
+not change. ``make start-check`` compares the rebuilt database with the
+digest of the 1.0 release database, ``eco/release_1_0.digest``, written by
+``eco/def_digest.py`` from the DEF of the 1.0 release run (commit ca18eb9)
+from its die area on, so that the header with its date is left out and every
+cell, pin, via, wire, fill cell and power shape counts.
+
+.. code-block:: text
+
+   def_digest: build/flow/6_final.def: d456d81d8d32da684a7aeb948a8ca4c55b4be82bb1dd874b345f6e294184a0e9 over 1246268 lines
+   def_digest: PASS build/flow/6_final.def equals the base database
+
+The same compare on a copy with one cell moved by one site
+(``make start-check-fault``) fails, as it must:
+
+.. code-block:: text
+
+   fault_start: _56290_ moved by one site in build/flow/fault/moved_cell.def
+   def_digest: FAIL build/flow/fault/moved_cell.def differs from the base database of eco/release_1_0.digest (d456d81d...)
+
+A rebuild of commit e5d1b65 in another clean clone earlier gave the same
+digest, so the start repeats across clones at 8 threads.
+
+The pins that choose the tap
+----------------------------
+
+``eco/find_tap_pins.py`` reads the start's netlist and the slow Liberty and
+walks the cone of the data input of ``u_pilot.sequence_state[10]_reg``, the
+feedback bit, back to registers and ports. A candidate is an input pin of a
+gate in the cone that takes ``desc_standard`` (or a buffered or inverted
+copy of it) and whose output feeds only gates of the cone, so that neither
+the DVB-T2 8K normal-carrier start select nor the frame-sign test, which
+also read ``desc_standard``, can change. For each set of candidates and each
+tie polarity it evaluates the cone from the cells' Liberty functions over
+every value of the cone's leaves and keeps the smallest set for which the
+cone equals the original cone with ``desc_standard`` low, the DVB-T2 tap
+that is now the tap of both standards.
+
+.. code-block:: text
+
+   find_tap_pins: cone of \u_pilot.sequence_state[10]_reg D has 20 gates and 9 leaf nets
+   find_tap_pins: candidate _53268_/C (sg13g2_nor3_1) on desc_standard, output _26056_ drives 1 pins
+   find_tap_pins: candidate _53269_/A1 (sg13g2_a21oi_1) on desc_standard, output _26057_ drives 1 pins
+   find_tap_pins: tie _53268_/C (sg13g2_nor3_1) from desc_standard to low
+   find_tap_pins: tie _53269_/A1 (sg13g2_a21oi_1) from desc_standard to low
+   find_tap_pins: 2 pins give the cone with desc_standard low, checked over all 512 values of its 9 leaves
+
+Rewire and proof before routing
+-------------------------------
+
+``eco/metal_fix.py`` (STEP=rewire) moves both pins from ``desc_standard`` to
+the net of the nearest existing tie-low cell, which is named ``net`` in the
+database, and cuts from ``desc_standard`` only the pieces that served those
+two pins alone and lie on the layers that the fix changes anyway: two Via1,
+two Metal2 stubs with their patches, two Via2 and the Metal3 segment between
+them with its patch. The rest of ``desc_standard`` keeps its wires.
+
+.. code-block:: text
+
+   metal_fix: _53268_/C (sg13g2_nor3_1) from desc_standard to net of _56290__17938 (sg13g2_tielo, 807.3 um away)
+   metal_fix: _53269_/A1 (sg13g2_a21oi_1) from desc_standard to net of _56290__17938 (sg13g2_tielo, 804.4 um away)
+   metal_fix:   cut desc_standard: Metal2 ( 756000 769020 ) ( * 769440 )
+   metal_fix:   cut desc_standard: Metal2 ( 758880 769020 ) ( * 769440 )
+   metal_fix:   cut desc_standard: Metal3 ( 756000 769440 ) ( 758880 * )
+   metal_fix:   cut desc_standard: Metal1 ( 756000 769020 ) Via1_YY
+   metal_fix:   cut desc_standard: Metal2 ( 756000 769440 ) Via2_YX
+   metal_fix:   cut desc_standard: Metal1 ( 758880 769020 ) Via1_YY
+   metal_fix:   cut desc_standard: Metal2 ( 758880 769440 ) Via2_YX
+   metal_fix:   cut desc_standard: Metal2 ( 756000 769020 ) RECT ( -100 -155 100 0 )
+   metal_fix:   cut desc_standard: Metal3 ( 756000 769440 ) RECT ( -570 -100 0 100 )
+   metal_fix:   cut desc_standard: Metal2 ( 758880 769020 ) RECT ( -100 -155 100 0 )
+
+The nearest tie-low cell lies about 805 um away because the placer put the
+tie cells next to the flops that needed them, and none in this corner of
+the pilot extractor; a new tie cell nearer the gates would be a new cell and
+end the metal-only release.
+
+The rewired netlist is proved against the resynthesized corrected RTL
+(``build/resynth/synth.v``) with the sign-off command's equivalence check
+before any wire is added, and the stage stops unless it passes:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 31 s
+   rewired netlist: equiv pass
+
+The same proof on the unchanged start (``make rewired-equiv-fault``) fails
+on the feedback register alone, as it must:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 40 s
+           fail registers: 1 of 7680 registers' next states differ from the synthesised netlist: u_pilot.sequence_state[10]_reg
+
+The new path
+------------
+
+STEP=route routes the one new connection on a scratch copy of the rewired
+database. There every wire of ``desc_standard`` stands as blockages (57),
+every net with wires inside the path's global-route guides stands as
+blockages (590 nets, 8,901 shapes), the layers above Metal3 are closed to
+the global router, and the detailed router runs at most three passes. The
+stage stops on a router violation, on any other net whose wires changed on
+the scratch copy, and on a wire outside Metal2 and Metal3 apart from the
+Via1 landings on the two pins.
+
+.. code-block:: text
+
+   metal_fix: the router left 0 violations
+   metal_fix: every other net of the 56180 keeps its wires
+   metal_fix: path of 58 pieces on Metal1 Metal2 Metal3 Via1 Via2
+
+STEP=attach then adds the path to the tie net of the rewired database, runs
+the antenna check with no repair, and writes base 1.1 (``build/base``). The
+path's six guides are merged into ``build/base/route_repair.guide``, from
+which the timing ECO of the second stepping starts.
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   metal_fix: 0 nets break the antenna rule
+
+``eco/compare_layers.py`` compares the DEF of the start and of base 1.1
+shape by shape and net by net:
+
+.. code-block:: text
+
+   compare_layers: net desc_standard: 10 route pieces removed, 0 added, pins _53268_ C _53269_ A1 left, - joined
+   compare_layers: net net: 0 route pieces removed, 52 added, pins - left, _53268_ C _53269_ A1 joined
+   compare_layers: changed masks Metal1 Via1 Metal2 Via2 Metal3
+   compare_layers: PASS only the reconnected nets changed, by wires alone
+
+Unchanged: Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2,
+TopMetal2, and every cell, macro, fill cell, pin and power shape. Metal1
+changes only by the landing pads of the two Via1 on the reconnected pins.
+
+Development of the routing step
+-------------------------------
+
+The stage took several tries on a rebuilt start before this run. The
+flow's incremental routing of both touched nets rerouted all of
+``desc_standard``. With only the new net routed, the router reported a
+violation against the dangling end of ``desc_standard`` and spacing to a
+Via2 that had served the cut pins, which led to cutting the dead pieces
+before routing. The next try passed the router but ripped up and rerouted a
+neighbor (``net11082``), which led to fixing every net in the path's guides
+as blockages and to the check that no other net's wires change.
