@@ -359,7 +359,7 @@ eco-metal-only: $(ECO)/6_final.odb $(ECO)/6_final.gds $(BUILD)/reports/start_dig
 	BASE_DB=$(BUILD)/6_final.odb TOUCHED_LIST=build/eco_metal_only/touched_instances.txt \
 	  $(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee build/eco_metal_only/touched.log | grep '^touched:'
 	grep -q '^touched: 0 of ' build/eco_metal_only/touched.log
-	{ echo 'name = "icic_eco_metal_only"'; sed -e '/^name = /d' -e 's|^start = "build/base/6_final.odb"$$|start = "build/flow/6_final.odb"|' \
+	{ echo 'name = "icic_eco_metal_only"'; sed -e '/^name = "icic_eco"$$/d' -e 's|^start = "build/base/6_final.odb"$$|start = "build/flow/6_final.odb"|' \
 	    -e 's|^keep = \["logic", "pins", "outline", "clock_tree"\]$$|keep = ["base_layers", "pins", "outline", "clock_tree"]\n$(BASE_LAYERS_LINE)|' $(ECO_CONFIG); } \
 	  > $(ECO_METAL_CONFIG)
 	grep -qxF '$(BASE_LAYERS_LINE)' $(ECO_METAL_CONFIG)
