@@ -363,6 +363,7 @@ eco-metal-only: $(ECO)/6_final.odb $(ECO)/6_final.gds $(BUILD)/reports/start_dig
 	    -e 's|^keep = \["logic", "pins", "outline", "clock_tree"\]$$|keep = ["base_layers", "pins", "outline", "clock_tree"]\n$(BASE_LAYERS_LINE)|' $(ECO_CONFIG); } \
 	  > $(ECO_METAL_CONFIG)
 	grep -qxF '$(BASE_LAYERS_LINE)' $(ECO_METAL_CONFIG)
+	test $$(grep -c '^name = ' $(ECO_METAL_CONFIG)) -eq $$(grep -c '^name = ' $(ECO_CONFIG))
 	grep -qx 'start = "build/flow/6_final.odb"' $(ECO_METAL_CONFIG)
 	grep -q '^keep = \["base_layers"' $(ECO_METAL_CONFIG)
 	signoff run $(ECO_METAL_CONFIG) --only frozen -D base_cells=$$(cat $(ECO)/base_cells.txt) --out build/signoff/icic_eco_metal_only 2>&1 \

@@ -133,9 +133,10 @@ bounded by set_max_delay alone.
 Views
 -----
 
-``make views`` writes the hand-off views of the base revision to
-``build/flow/views``, and ``make eco-views`` those of the ECO revision to
-``build/eco/views``.
+``make base-views`` writes the hand-off views of base 1.1 to
+``build/base/views``, and ``make eco-views`` those of the ECO revision to
+``build/eco/views``. (``make views`` writes those of the rebuilt 1.0 base to
+``build/flow/views``.)
 
 .. table:: Views of each revision
 
@@ -160,6 +161,39 @@ revision at 8.196 ns. Each model is written in a session of its own with
 only its corner loaded, so the fast model holds fast delays. The models are
 written without the constraints' driving cells on the inputs, so the chip's
 drivers are not counted twice.
+
+Release 1.1
+-----------
+
+Release 1.1 corrects the ISDB-T pilot reference sequence. The function of
+DVB-T2 is unchanged; in ISDB-T the pilot signs now follow ARIB STD-B31,
+section 3.13.1, and the canceller gains on ISDB-T signals instead of losing
+9 to 15 dB of MER (the specification, section Pilot reference sequences).
+
+Both revisions of release 1.1 are made from the routed databases of release
+1.0 by metal and vias alone. Two gate inputs in the next-state logic of the
+sequence register, ``_53268_/C`` (sg13g2_nor3_1) and ``_53269_/A1``
+(sg13g2_a21oi_1), move from ``desc_standard`` to the net of the existing
+tie-low cell ``_56290__17938``. No cell is added, removed, resized or moved,
+and the pins, the outline, the power grid and the clock tree are those of
+release 1.0.
+
+.. table:: Masks of release 1.1 against release 1.0 (eco/compare_layers.py
+   and the sign-off command's frozen check, the release 1.1 run)
+
+   =========================================  ===========================
+   layers                                     release 1.1
+   =========================================  ===========================
+   base layers: every cell and fill cell      unchanged
+   in its place
+   Metal1, Via1, Metal2, Via2, Metal3         changed (two nets)
+   Via3, Metal4, Via4, Metal5, TopVia1,       unchanged
+   TopMetal1, TopVia2, TopMetal2
+   =========================================  ===========================
+
+What the chip takes again: the GDS, the netlist (``icic.v``), the SPEF of
+each corner and the Liberty models of the revision it uses. @LEF_INT@ The
+SDC of each mode and the scan chain order are unchanged.
 
 ECO revision
 ------------
@@ -200,6 +234,7 @@ Scan shift runs at 25 MHz on both clock pins with ``test_mode`` and
 flip-flops each, and chain 7 holds the 157 flip-flops of the hclk domain,
 so no chain crosses a clock and no lockup latch is needed. The order of
 every chain is written by the flow to ``build/flow/reports/scan_chains.txt``
+(copied to ``build/base/reports`` and ``build/eco/reports``)
 and is the same in both revisions. Each chain ends on a flip-flop with a
 reset, so every ``scan_out`` is known after reset in the functional mode.
 

@@ -28,6 +28,9 @@ candidate run, commit 23e35ab   sign-off          +0.333      0.00          +0.0
 candidate run at 8.196 ns       sign-off          +0.019      0.00          +0.004        0         0      2,982,665
 release run, commit ca18eb9     sign-off          +0.461      0.00          +0.056        0         0      2,984,948
 release run at 8.196 ns (ECO)   sign-off          +0.147      0.00          +0.056        0         0      2,984,948
+1.1 first pass, commit 1d4aa3c  sign-off          +0.461      0.00          +0.056        0         0      2,984,948
+release 1.1, commit 7df3aa1     sign-off          +0.461      0.00          +0.056        0         0      2,984,948
+release 1.1 at 8.196 ns (ECO)   sign-off          @ES@      @ET@          @EH@        0         0      2,984,948
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -38,11 +41,17 @@ command's figures at 8.51 ns, on extracted parasitics with propagated
 clocks, in the worst mode, and DRC counts the kit's deck. Rows from commit
 cda5e70 on estimate wires with the extracted capacitance, about twice the
 earlier rows' estimate, so they read worse for the same layout. The second run
-was made without the kit's extra DRC rules.
+was made without the kit's extra DRC rules. The first pass of release 1.1
+passed every check of base 1.1 but routing (four router violations on the
+new path, runs: release 1.1 metal-only fix); the rows of release 1.1 are
+base 1.1 and its ECO revision, made by the metal-only fix from the rebuilt
+1.0 base.
 
 Records
 -------
 
+- Release 1.1: metal-only fix of the pilot sequence tap
+- ISDB-T pilot reference sequence
 - Closure runs after the self-test change
 - Extra DRC rules on the delivered GDS
 - Clock tree: leaf placement, gated branches and insertion

@@ -4,10 +4,17 @@ Release 1.1: metal-only fix of the pilot sequence tap
 Release 1.1 carries the corrected ISDB-T pilot sequence (runs: ISDB-T pilot
 reference sequence) into the routed databases of release 1.0 by metal and
 vias alone, so that wafers of the first stepping held before metal can take
-it. No cell is added, removed, resized or moved. Every figure below comes
-from the release 1.1 run, ``make signoff SIGNOFF_ARGS=--record`` in a clean
-clone of commit 1d4aa3c (build folder empty at the start), unless a
-paragraph names another run.
+it. No cell is added, removed, resized or moved.
+
+The figures below come from the release 1.1 run. It started as ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 1d4aa3c with an
+empty build folder. That first pass built and compared the 1.0 base, made
+base 1.1 and signed it off, and the sign-off command's routing check failed
+on the new path (section First pass). Commit 7df3aa1 mended the stage; it
+was pulled into the same clone, the base 1.1 and ECO folders were deleted,
+and ``make signoff SIGNOFF_ARGS=--record`` ran again. Make found the 1.0
+base up to date, since none of its inputs differ between the two commits,
+and redid every stage from the rewire on.
 
 Start: the 1.0 base rebuilt and compared
 ----------------------------------------
@@ -70,7 +77,8 @@ the net of the nearest existing tie-low cell, which is named ``net`` in the
 database, and cuts from ``desc_standard`` only the pieces that served those
 two pins alone and lie on the layers that the fix changes anyway: two Via1,
 two Metal2 stubs with their patches, two Via2 and the Metal3 segment between
-them with its patch. The rest of ``desc_standard`` keeps its wires.
+them. The Via3 above that segment, and everything above it, stays with its
+Metal3 landing patch, so the rest of ``desc_standard`` keeps its wires.
 
 .. code-block:: text
 
@@ -84,13 +92,13 @@ them with its patch. The rest of ``desc_standard`` keeps its wires.
    metal_fix:   cut desc_standard: Metal1 ( 758880 769020 ) Via1_YY
    metal_fix:   cut desc_standard: Metal2 ( 758880 769440 ) Via2_YX
    metal_fix:   cut desc_standard: Metal2 ( 756000 769020 ) RECT ( -100 -155 100 0 )
-   metal_fix:   cut desc_standard: Metal3 ( 756000 769440 ) RECT ( -570 -100 0 100 )
    metal_fix:   cut desc_standard: Metal2 ( 758880 769020 ) RECT ( -100 -155 100 0 )
 
-The nearest tie-low cell lies about 805 um away because the placer put the
-tie cells next to the flops that needed them, and none in this corner of
-the pilot extractor; a new tie cell nearer the gates would be a new cell and
-end the metal-only release.
+The nearest tie-low cell lies about 805 um away, so the new path is long; a
+new tie cell nearer the gates would be a new cell and end the metal-only
+release. The tie net drives only gate inputs and is constant, so its wire
+adds no timing path; the sign-off command's capacitance and slew limits
+hold on it (below).
 
 The rewired netlist is proved against the resynthesized corrected RTL
 (``build/resynth/synth.v``) with the sign-off command's equivalence check
@@ -113,7 +121,7 @@ The new path
 ------------
 
 STEP=route routes the one new connection on a scratch copy of the rewired
-database. There every wire of ``desc_standard`` stands as blockages (57),
+database. There every wire of ``desc_standard`` stands as blockages (58),
 every net with wires inside the path's global-route guides stands as
 blockages (590 nets, 8,901 shapes), the layers above Metal3 are closed to
 the global router, and the detailed router runs at most three passes. The
@@ -125,7 +133,13 @@ Via1 landings on the two pins.
 
    metal_fix: the router left 0 violations
    metal_fix: every other net of the 56180 keeps its wires
-   metal_fix: path of 58 pieces on Metal1 Metal2 Metal3 Via1 Via2
+   metal_fix: 6 pieces of the route already on net left out
+   metal_fix: path of 52 pieces on Metal1 Metal2 Metal3 Via1 Via2
+
+On the scratch copy the tie cell's output pin moves to the path's net, so
+the router lays the six pieces of the tie net's own wire next to the cell
+again (a Metal3 and two Metal2 segments, two Via2 and one Via1); they are
+left out, since the tie net has them already.
 
 STEP=attach then adds the path to the tie net of the rewired database, runs
 the antenna check with no repair, and writes base 1.1 (``build/base``). The
@@ -143,14 +157,40 @@ shape by shape and net by net:
 
 .. code-block:: text
 
-   compare_layers: net desc_standard: 10 route pieces removed, 0 added, pins _53268_ C _53269_ A1 left, - joined
+   compare_layers: net desc_standard: 9 route pieces removed, 0 added, pins _53268_ C _53269_ A1 left, - joined
    compare_layers: net net: 0 route pieces removed, 52 added, pins - left, _53268_ C _53269_ A1 joined
    compare_layers: changed masks Metal1 Via1 Metal2 Via2 Metal3
    compare_layers: PASS only the reconnected nets changed, by wires alone
 
 Unchanged: Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2,
 TopMetal2, and every cell, macro, fill cell, pin and power shape. Metal1
-changes only by the landing pads of the two Via1 on the reconnected pins.
+changes only by the landing pads of the Via1 on the reconnected pins.
+
+First pass
+----------
+
+In the first pass of the run (commit 1d4aa3c) the stage cut ten pieces, the
+Metal3 landing patch of the Via3 among them, and added all 58 pieces that
+the router gave. ``compare_layers.py`` passed, since it compares the sets
+of shapes, and the path's antenna check passed, but the sign-off command's
+routing check on base 1.1 failed (every other check of the base passed):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 8 items passed, 1016 s
+           fail rules/Cut_Short/Via1: 1 in .../routing/violations.txt: net at 60.960 879.900 um
+           fail rules/Cut_Short/Via2: 2 in .../routing/violations.txt: net at 60.960 871.920 um, net at 64.320 871.920 um
+           fail rules/Min_Area/Metal3: 1 in .../routing/violations.txt: desc_standard at 756.000 769.440 um
+
+The three cuts were vias that the tie net then had twice, each standing on
+itself. The Metal3 landing of the kept Via3, 0.29 x 0.21 um without its
+patch, fell below the layer's minimum area of 0.144 um2. Commit 7df3aa1
+leaves out the pieces that the tie net already has (and the attach step
+stops if any is left) and keeps a patch where a kept piece still lands.
+On a copy of the first pass's start in a scratch folder, the mended stage
+gave the same path less those six pieces, and ``signoff run
+signoff/icic.toml --only routing,antenna,frozen`` passed all three checks
+on it, before the run was resumed.
 
 Development of the routing step
 -------------------------------

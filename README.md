@@ -8,58 +8,112 @@ change causes between neighboring carriers. It takes one carrier per cycle
 across the four branches, for FFT sizes up to 8K, and holds 14 SRAM macros
 (eight pilot stores, four coefficient stores, two delay-line macros), an
 AHB-Lite register file and a March C- self-test. The base revision runs at
-117.5 MHz, and the second stepping is to be raised to 122 MHz by a timing
-ECO on the routed database.
+117.5 MHz, and the second stepping is raised to 122 MHz by a timing ECO on
+the routed database.
+
+Release 1.1 corrects the ISDB-T pilot reference sequence of release 1.0 by
+a metal-only change of both routed revisions: two gate pins are tied to an
+existing tie cell's net, and only the Metal1 to Metal3 and Via1 and Via2
+masks change (section Release 1.1).
 
 ![Routed block](runs/layout.png)
 
-The picture is of the release run (commit ca18eb9). The die is 2.90 x 1.82
-mm, with the four macro rows of the floorplan, the datapath in the center
-band and the crossing bus over the west gap.
+The picture is of base 1.1 in the release 1.1 run (commit @RUN@). The die is
+2.90 x 1.82 mm, with the four macro rows of the floorplan, the datapath in
+the center band and the crossing bus over the west gap.
 
-**The block is signed off in both revisions.** In the release run (commit
-ca18eb9, `make signoff SIGNOFF_ARGS=--record` in a clean clone, 115
-minutes), `signoff run signoff/icic.toml` gave SIGNOFF PASS for the base
-revision at 117.5 MHz and `signoff run signoff/icic_eco.toml` gave SIGNOFF
-PASS for the ECO revision at 122 MHz, with setup, hold, slew, capacitance
-and clock-pin slew met in every mode and corner. The project's own checks
-(clock report, scan shift, four-state reset, layout, view read-back and
-touched instances) and their fault runs pass on both databases, and
-`signoff/pending` is empty. `signoff run --release` gave SIGNOFF PASS on both.
+@STATUS@
 
 ## Targets and results
 
-Figures from the release run (commit ca18eb9): `make signoff
-SIGNOFF_ARGS=--record` in a clean clone, which built the base revision,
-signed it off with `signoff run signoff/icic.toml`, built the ECO revision
-on the routed base and signed it off with `signoff run
-signoff/icic_eco.toml`, and ran the own checks on both databases. The
+Figures from the release 1.1 run (section Release 1.1): `make signoff
+SIGNOFF_ARGS=--record`, which rebuilt the 1.0 base, made base 1.1 by the
+metal-only fix and signed it off with `signoff run signoff/icic.toml`, ran
+the ECO rounds on base 1.1 and signed the ECO revision off with `signoff
+run signoff/icic_eco.toml`, and ran the own checks on both databases. The
 sign-off command times every mode at the slow (1.08 V, 125 C), typical and
 fast corners on extracted parasitics with 5% OCV.
 
-| target | specification | base revision | ECO revision | run |
+| target | specification | base 1.1 | ECO 1.1 | run |
 |---|---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.461 ns at slow in func and mbist | met at 8.196 ns: +0.147 ns at slow in func and mbist | sign-off, slack |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.056 ns at fast (func and mbist), +0.061 ns in scan_shift | met, worst +0.056 ns at fast | sign-off, slack |
-| ECO touched instances | at most 4% of the base's standard cells | | 0 of 55,830 (0.00%); logic, pins, outline and clock tree frozen (0 changes) | `make touched`; sign-off, frozen and goals |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.056 ns at fast (func and mbist), +0.061 ns in scan_shift | met, worst +0.056 ns at fast, +0.061 ns in scan_shift | sign-off, slack |
+| metal-only change | no cell added, removed, resized or moved against release 1.0 | 0 cells changed; masks Metal1, Via1, Metal2, Via2 and Metal3 changed, Via3 to TopMetal2 and every base layer unchanged; 2 nets rerouted | 0 cells changed against base 1.1 and against the 1.0 ECO database; no mask differs from base 1.1 (`eco/compare_layers.py`) | sign-off, frozen; `eco/compare_layers.py`; `make eco-metal-only` |
+| ECO touched instances | at most 4% of the base's standard cells | | 0 of 55,830 (0.00%) against base 1.1; logic, pins, outline and clock tree frozen (0 changes) | `make touched`; sign-off, frozen and goals |
 | port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival | met; port register skew 0.173 ns at slow (bar 0.5 ns); black-box port slack of the views +1.333 ns setup, +0.255 ns hold | met; port register skew 0.173 ns; black-box port slack +1.019 ns setup, +0.255 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
 | clock-pin slew | at most 150 ps at typical | met: 145.4 ps | the base's tree | sign-off, clocks |
-| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met at every corner: register skew 0.388 / 0.252 / 0.169 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns; mean insertion 2.848 ns at slow; gated minus free -0.012 ns; macro lead 0.566 / 0.362 / 0.246 ns | the base's tree, the same figures | `make clock-report` |
+| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met at every corner: register skew 0.388 / 0.252 / 0.170 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns; mean insertion 2.848 ns at slow; gated minus free -0.012 ns; macro lead 0.566 / 0.362 / 0.246 ns | the base's tree, the same figures | `make clock-report` |
 | slew, capacitance, fanout | Liberty limits | met in every mode and corner | met in every mode and corner | sign-off, electrical |
 | four-branch 8K symbol | under 28,000 cycles | 27,652 cycles | the same RTL | bench run `workload` |
-| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,588 logic cells, 7,680 registers, 14 macros; 55,830 placed cells (by kind in runs: closure runs) | | sign-off, size and placement; `make cell-count` |
+| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,611 logic cells in the corrected resynthesis, 7,680 registers, 14 macros; 55,830 placed cells, as in release 1.0 | | sign-off, size and placement |
 | starting utilization | 53% at the floorplan | 52.98% on the fixed core; 53.89% at the first placement; 57.8% routed | | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
-| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | the same layout: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | sign-off, routing, antenna, drc, lvs; `make extra-drc`, `make eco-extra-drc` |
+| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | the same shapes as base 1.1: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules pass by the same layout | sign-off, routing, antenna, drc, lvs; `make extra-drc`, `make eco-extra-drc` |
 | static IR drop | within 3% per rail | VDD 0.139% (1.66 mV), VSS 0.116% (1.39 mV) | VDD 0.144% (1.73 mV), VSS 0.120% (1.44 mV) | sign-off, ir |
-| power | | 83.0 mW in the workload run at 8.51 ns, 32.1 mW of it in the clock network | 86.1 mW at 8.196 ns, 33.4 mW of it in the clock network | sign-off, power |
-| function on netlists | bench on both netlists, equivalence | gate simulation, equivalence and RTL comparison pass | gate simulation, equivalence with the frozen RTL and RTL comparison pass | sign-off, gatesim, equiv, rtl |
-| bench, coverage, mutants | mutant bars | 16 of 16 items, 99.5% lines, 99.4% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
+| power | | 83.0 mW in the workload run at 8.51 ns, 32.1 mW of it in the clock network | 86.1 mW at 8.196 ns, 33.3 mW of it in the clock network | sign-off, power |
+| function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the resynthesized corrected RTL and comparison with the corrected RTL pass | gate simulation, equivalence with the resynthesized corrected RTL and RTL comparison pass | sign-off, gatesim, equiv, rtl |
+| bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
 | scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | passes on all 8 chains; fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
 | no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | 29 control outputs known; fails on a tied-off reset | `make reset-x-sim`, `make reset-x-sim-fault` |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin | written at 8.196 ns and read back at three corners; fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault` |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin; LEF @LEF_B@ | written at 8.196 ns and read back at three corners; fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare` |
 
 Earlier runs and their figures are in `runs/README.rst` and the run records.
+
+## Release 1.1
+
+Release 1.0 generated the ISDB-T pilot signs with w(k) = w(k-2) XOR
+w(k-11), the time reversal of the sequence of ARIB STD-B31, section 3.13.1,
+whose register gives w(k) = w(k-9) XOR w(k-11), the sequence that DVB-T2
+uses. About half of the ISDB-T pilots entered the fit with the wrong sign,
+and the canceller lowered the MER of a standard ISDB-T signal by 9 to 15 dB
+instead of raising it. A model test against four of the standard's
+per-segment starting values fails on the 1.0 sequence and passes on the
+corrected one (runs: ISDB-T pilot reference sequence).
+
+What changed:
+
+- RTL: one line of `rtl/icic_pilot.sv`, the sequence feedback, now the same
+  tap for both standards (`eco/pilot_sequence.patch` holds the change). The
+  model, the specification's section on the pilot reference sequences and
+  the ISDB-T test vectors changed with it; the DVB-T2 vectors are
+  byte-identical. Nothing else in `rtl/` changed.
+- Layout: a metal-only change of both revisions (runs: release 1.1
+  metal-only fix). `make` rebuilds the routed 1.0 base from the 1.0 sources
+  in `build/flow` and stops unless its DEF equals the digest of the 1.0
+  release database (`eco/release_1_0.digest`). The stage in `eco/` finds
+  the two gate pins that choose between stage 2 and stage 9 in the cone of
+  the sequence register's feedback bit, ties them to the net of an existing
+  tie-low cell, proves the rewired netlist against the resynthesized
+  corrected RTL before any wire is added, cuts only the route pieces into
+  the two pins and adds one path on Metal2 and Metal3 with every other wire
+  kept. Base 1.1 is in `build/base`, and the timing ECO of the second
+  stepping runs on it into `build/eco`.
+
+The release 1.1 run: `make signoff SIGNOFF_ARGS=--record` started in a
+clean clone of commit 1d4aa3c with an empty build folder. Its first pass
+built the 1.0 base, which equals the 1.0 release database, and base 1.1,
+whose sign-off failed the routing check: the tie net had three vias twice
+and a kept via landing of `desc_standard` fell below the Metal3 minimum
+area (runs: release 1.1 metal-only fix, First pass). Commit 7df3aa1 mended
+the stage; it was pulled into the same clone, the `build/base` and
+`build/eco` folders were deleted, and `make signoff SIGNOFF_ARGS=--record`
+ran again. Make found the 1.0 base up to date, since none of its inputs
+differ between the two commits, and redid every stage from the rewire on.
+The figures of this README and `runs/signoff.csv` come from that second
+pass, at commit 7df3aa1.
+
+| item | base 1.1 (`signoff/icic.toml`, 117.5 MHz) | ECO 1.1 (`signoff/icic_eco.toml`, 122 MHz) |
+|---|---|---|
+| start | the rebuilt 1.0 base equals the 1.0 release digest (`make start-check`); the compare fails on a copy with one cell moved | |
+| tap pins and proof | `_53268_/C` and `_53269_/A1` tied low, found by query and checked over all 512 values of the cone's leaves; the rewired netlist proved against the resynthesized corrected RTL before routing; the same proof fails on the unchanged start, on `u_pilot.sequence_state[10]_reg` alone | |
+| `make signoff`, sign-off command | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed |
+| frozen against the start | 0 changes in base layers, pins, outline, clock tree and in Via3 to TopMetal2; 0 cells added, removed, resized or moved; 2 nets rerouted | against base 1.1: 0 changes in logic, pins, outline and clock tree; 0 cells added, removed, resized or moved; 0 nets rerouted |
+| own checks | clock-report, check-layout, scan-sim, reset-x-sim, views-check and their fault runs pass | the same, and touched (0 of 55,830 against base 1.1) and its fault run pass |
+| `signoff run --release` | SIGNOFF PASS, 31 checks passed (record within 2% of `runs/signoff.csv`) | @E_RELEASE@ |
+| kit's extra DRC rules | pass, 862 rules, 0 markers (run on a GDS streamed from a DEF of the same digest, section Checks not repeated) | not run on this GDS: its database has the same shapes on every layer and the same cells as base 1.1 |
+| abstract | @LEF_B2@ | @LEF_E2@ |
+
+@CHECKS_NOT_REPEATED@
 
 ## Release 1.0
 
@@ -70,7 +124,16 @@ run, and the release bars were then run on the same build folder.
 The release was first named at commit 23e35ab, whose run passed the sign-off
 command but failed the clock report's skew budget; commit ca18eb9 adds the
 balance of the clock branches on the extraction (runs: clock tree) and
-supersedes it.
+supersedes it. The figures and `runs/signoff.csv` of that run were replaced
+by those of the release 1.1 run; the 1.0 tables below are from the 1.0
+release run.
+
+To build release 1.0 itself, check out commit ca18eb9 and run `make
+signoff` there. In the current tree, `make final` rebuilds its routed base
+in `build/flow` from the 1.0 sources (the corrected `rtl/icic_pilot.sv`
+with `eco/pilot_sequence.patch` taken out) and `make start-check` compares
+it with the 1.0 release database. The 1.0 ECO database touched no cell and
+its DEF has the same digest as the 1.0 base (`eco/release_1_0.digest`).
 
 | item | base revision (`signoff/icic.toml`) | ECO revision (`signoff/icic_eco.toml`) |
 |---|---|---|
@@ -94,7 +157,9 @@ README.
 The RTL is frozen again at commit 5dd2acb, after the self-test change and
 the fixes that the closure runs gave reasons for (merged delay-line write
 registers, per-stage expected values, macro enables cleared at a clock edge
-and held low in test mode). The outline stays as fixed at the first freeze:
+and held low in test mode). After the freeze, release 1.1 changed one line
+of `rtl/icic_pilot.sv` (commit 566e26b), for the failing model test of the
+ISDB-T starting values. The outline stays as fixed at the first freeze:
 
 | item | value |
 |---|---|
@@ -129,13 +194,20 @@ Open:
   macro 6, which lies farther than the balance's hoist distance (600 um)
   from every buffer upstream with room; the earliest is one register of the
   window gate whose leaf also drives later registers.
-- `make eco-gds` and `make eco-views` take the ECO database as made, so
-  after `make eco` is run again in a build folder that has them, delete
-  `build/eco/6_final.gds` and `build/eco/views` first. A build from a clean
+- `make base-gds`, `make base-views`, `make eco-gds` and `make eco-views`
+  take the base 1.1 and ECO databases as made, so after either database is
+  made again in a build folder that has them, delete its `6_final.gds` and
+  `views` in `build/base` or `build/eco` first. A build from a clean
   checkout is not affected.
 - The kit's density rules were not run.
 - The pilot sign change of the DVB-T2 frame PN sequence is taken from carrier
-  0 alone, and the ISDB-T per-segment sequences have not been compared.
+  0 alone.
+- No bench run drives the RTL in ISDB-T Mode 2 or Mode 3: the vector case
+  `isdbt_mode2` is generated but is not one of the bench runs, so the RTL's
+  corrected sequence is checked by the bench up to carrier 1,404 of Mode 1,
+  by the sign-off equivalence and RTL checks against the corrected RTL, and
+  beyond carrier 1,404 only through the model's test of the standard's
+  starting values.
 
 ## Building and testing
 
@@ -155,14 +227,20 @@ repair, timing at 8.51 and 8.196 ns, the floorplan and scan check with its
 fault tests, the flow checks on planted faults, and `signoff run
 signoff/icic.toml --early` on the placed database.
 
-`make signoff` rebuilds the base revision from a clean checkout to GDS and
-the hand-off views, runs `signoff run signoff/icic.toml` and the project's
-own checks on it, then builds the ECO revision on the routed base (`make
-eco`, three rounds), its GDS and views, and runs `signoff run
-signoff/icic_eco.toml` and the same own checks on the ECO database. The
-release run took 115 minutes on 8 threads, 86 of them up to the base's sign-off verdict. `make signoff-base` and `make signoff-eco`
-run either half. A failing check does not stop the others, and the target
-fails if any did.
+`make signoff` runs four stages. `signoff-start` rebuilds the routed 1.0
+base in `build/flow` from a clean checkout and compares it with the 1.0
+release digest (`make start-check`), and shows the compare failing on a
+moved cell and the rewired-netlist proof failing on the unchanged start.
+`signoff-base` makes base 1.1 in `build/base` (tap pins, rewire, proof,
+path, attach), its GDS and hand-off views, and runs `signoff run
+signoff/icic.toml` and the project's own checks on it. `signoff-eco` runs
+the ECO rounds on base 1.1 into `build/eco`, its GDS and views, `signoff
+run signoff/icic_eco.toml` and the same own checks. `signoff-compare`
+compares each 1.1 abstract with the 1.0 one (`make lef-compare`) and runs
+the sign-off command's frozen check of the ECO revision against the 1.0 ECO
+database (`make eco-metal-only`). @TIME@ A failing check does not stop the
+others, and the target fails if any did. Commands that rebuild the 1.0
+base need `patch`, which `.ci/run` installs when it is missing.
 
 | target | what it does |
 |---|---|
@@ -173,15 +251,20 @@ fails if any did.
 | `make gds` | `build/flow/6_final.gds`, streamed from the final DEF with the kit's layouts |
 | `make views` | LEF, netlist, Liberty and SPEF per corner, SDC per mode in `build/flow/views` |
 | `make views-check`, `make views-check-fault` | the LEF and Liberty read back into a fresh session and timed as a black box, and the same on a model without one pin |
-| `make signoff` | both revisions: all of the above, the sign-off command and the own checks below |
+| `make signoff` | both revisions of release 1.1: all of the above, the sign-off command and the own checks below |
+| `make start-check`, `make start-check-fault` | the rebuilt 1.0 base against the 1.0 release digest, and the same on a copy with one cell moved |
+| `make base`, `make rewired-equiv-fault` | base 1.1: tap pins, rewire, proof before routing, path and attach in `build/base`; the proof on the unchanged start, which must fail |
+| `make base-gds`, `make base-views` | GDS and hand-off views of base 1.1 in `build/base` |
+| `make resynth` | synthesis of the corrected RTL to `build/resynth/synth.v`, for the proofs |
+| `make lef-compare`, `make eco-metal-only` | each 1.1 abstract against the 1.0 one; the ECO revision against the 1.0 ECO database (touched cells and the frozen check with the layers of base 1.1) |
 | `make timing` | placed timing at both periods and the report of the expected limits |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed or routed database |
 | `make clock-report` | skew and insertion per clock at three corners, held to the specification's clock budget |
 | `make post-route` | three repair rounds on the extracted routed database, the first two also balancing the clock branches on it |
 | `make cell-count` | cells by kind at every stage |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
-| `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of either revision (about 45 minutes each, outside `make signoff`) |
-| `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on the routed base, timed in every mode before each round, and the touched-instance list and count against 4% |
+| `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of base 1.1 or the ECO revision (about 50 minutes each, outside `make signoff`) |
+| `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on base 1.1 and its guides, timed in every mode before each round, and the touched-instance list and count against 4% of base 1.1 |
 | `make eco-gds`, `make eco-views` | GDS and hand-off views of the ECO revision in `build/eco` |
 | `make scan-sim`, `make scan-sim-fault` | scan shift through every chain of the routed netlist, and the same on two exchanged flops |
 | `make reset-x-sim`, `make reset-x-sim-fault` | four-state check that no control output is unknown after reset, and the same on a flop whose reset is tied off |
