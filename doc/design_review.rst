@@ -176,7 +176,7 @@ requirements, the plan, the earlier findings and the implemented block.
      - serious
      - The flow's incremental routing deletes the whole wire of each touched net, routes it again on Metal2 to Metal5, may rip up neighbors (clock nets too) and repairs antennas with diodes. One diode on the new branch fails ``base_layers`` and ends the metal-only release.
      - ``eco/metal_fix.py`` keeps every wire. It cuts only the dead pieces into each reconnected pin on the layers that the fix changes anyway, routes the one new path on a scratch copy with every other wire fixed, with Metal2 and Metal3 named, and adds that path to the tie net of the rewired database. It stops on a router violation, on any other wire changed on the scratch copy, on a layer outside the named ones and on an antenna violation. No diode is inserted.
-     - ``eco/compare_layers.py`` (only the two nets changed, one losing and one gaining wires, and the list of changed masks); sign-off of base 1.1: frozen, antenna and drc.
+     - ``eco/compare_layers.py`` (only the two nets changed, one losing and one gaining wires, and the list of changed masks); sign-off of base 1.1: frozen, antenna, routing and drc. The routing check failed on the first pass of the release 1.1 run (three vias laid twice on the tie net, a kept via landing below the minimum area) and passed after the fix (runs: release 1.1 metal-only fix).
    * - DR-26
      - serious
      - Run as in release 1.0, the 122 MHz configuration still names the 1.0 synthesis, design description and base, so equiv and rtl fail on ``sequence_state[10]`` and frozen (logic) fails on the moved pins.

@@ -46,7 +46,7 @@ length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
 .. table:: Static IR drop inside the block, fed at every strap (sign-off,
-   the release run of commit ca18eb9)
+   the release 1.1 run, commit 7df3aa1)
 
    ========  ======  =========  =========  ===========================
    revision  rail    drop       limit      worst instance
@@ -60,7 +60,7 @@ the block.
 The chip's own grid adds to these figures, so the chip's share of the drop
 must leave room for the block's. The base revision draws 83.0 mW in the
 specification's workload at the typical corner and 8.51 ns, 32.1 mW of it
-in the clock network; the ECO revision draws 86.1 mW at 8.196 ns, 33.4 mW
+in the clock network; the ECO revision draws 86.1 mW at 8.196 ns, 33.3 mW
 of it in the clock network.
 
 Clocks
@@ -72,14 +72,14 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, the release run of commit ca18eb9)
+   clock-report, the release 1.1 run, commit 7df3aa1)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
    core_clk mean insertion             2.848 ns   1.821 ns   1.252 ns
-   core_clk register skew              0.388 ns   0.252 ns   0.169 ns
-   gated minus free branches, mean     -0.012 ns  -0.019 ns  -0.033 ns
+   core_clk register skew              0.388 ns   0.252 ns   0.170 ns
+   gated minus free branches, mean     -0.012 ns  -0.020 ns  -0.033 ns
    core_clk port registers, skew       0.169 ns   0.123 ns   0.099 ns
    core_clk macro clock pins, mean     2.282 ns   1.459 ns   1.007 ns
    macro branch lead                   0.566 ns   0.362 ns   0.246 ns
@@ -115,7 +115,7 @@ one-instance top and times it against the hand-off SDC of the functional
 mode.
 
 .. table:: Port slack of the base revision's black box in the functional
-   mode at 8.51 ns (make views-check, the release run of commit ca18eb9)
+   mode at 8.51 ns (make views-check, the release 1.1 run, commit 7df3aa1)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
@@ -192,7 +192,7 @@ release 1.0.
    =========================================  ===========================
 
 What the chip takes again: the GDS, the netlist (``icic.v``), the SPEF of
-each corner and the Liberty models of the revision it uses. @LEF_INT@ The
+each corner and the Liberty models of the revision it uses. The LEF is unchanged: ``icic.lef`` of both 1.1 revisions equals that of release 1.0 byte for byte (``make lef-compare``). The
 SDC of each mode and the scan chain order are unchanged.
 
 ECO revision
@@ -210,15 +210,20 @@ base hold for the ECO revision too.
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
 counts them against the base, fill cells left out.
 
-On the release run of commit ca18eb9 the routed base already met 8.196 ns
-in every mode and corner (setup +0.147 ns at slow in func and mbist, hold
-+0.056 ns at fast), because the flow repairs the base at the ECO's period.
-Each of the three ECO rounds timed every mode, repaired, filled again and
-wrote its own database, and none changed a cell, so the ECO revision's
-database holds the base's cells: 0 of 55,830 standard-cell instances
-touched, and the list is empty. The ECO revision differs from the base in
-its constraints and models, which are written at 8.196 ns. Use the ECO
-revision's Liberty models for a chip that runs the core at 122 MHz.
+In release 1.1 the ECO rounds start from base 1.1 and its routing guides
+(``build/base``), and the ECO revision is signed off against base 1.1 as
+its frozen start. On the release 1.1 run (commit 7df3aa1) base 1.1 already
+met 8.196 ns in every mode and corner (setup +0.147 ns at slow in func and
+mbist, hold +0.056 ns at fast), because the flow repairs the base at the
+ECO's period. Each of the three ECO rounds timed every mode, repaired,
+filled again and wrote its own database, and none changed a cell, so the
+ECO revision's database holds the base's cells: 0 of 55,830 standard-cell
+instances touched, and the list is empty. Its shapes equal those of base
+1.1 on every layer, and against the release 1.0 ECO database it keeps every
+cell and the masks from Via3 up (``make eco-metal-only``). The ECO revision
+differs from the base in its constraints and models, which are written at
+8.196 ns. Use the ECO revision's Liberty models for a chip that runs the
+core at 122 MHz.
 
 An earlier trial of the ECO on the routed database of commit d57810d,
 which missed 8.196 ns by 0.624 ns, touched 7 of 55,954 instances (two

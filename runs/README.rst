@@ -30,7 +30,7 @@ release run, commit ca18eb9     sign-off          +0.461      0.00          +0.0
 release run at 8.196 ns (ECO)   sign-off          +0.147      0.00          +0.056        0         0      2,984,948
 1.1 first pass, commit 1d4aa3c  sign-off          +0.461      0.00          +0.056        0         0      2,984,948
 release 1.1, commit 7df3aa1     sign-off          +0.461      0.00          +0.056        0         0      2,984,948
-release 1.1 at 8.196 ns (ECO)   sign-off          @ES@      @ET@          @EH@        0         0      2,984,948
+release 1.1 at 8.196 ns (ECO)   sign-off          +0.147      0.00          +0.056        0         0      2,984,948
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,

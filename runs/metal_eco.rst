@@ -203,3 +203,66 @@ Via2 that had served the cut pins, which led to cutting the dead pieces
 before routing. The next try passed the router but ripped up and rerouted a
 neighbor (``net11082``), which led to fixing every net in the path's guides
 as blockages and to the check that no other net's wires change.
+
+Sign-off of base 1.1
+--------------------
+
+``signoff run signoff/icic.toml`` on base 1.1 (second pass): SIGNOFF PASS,
+30 checks passed. The frozen check against the rebuilt 1.0 base:
+
+.. code-block:: text
+
+   base_layers 0 changes
+   pins 0 changes
+   outline 0 changes
+   clock_tree 0 changes
+   layer/Via3 0 changes     (and the same for Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2)
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2
+
+Setup +0.461 ns at slow and hold +0.056 ns at fast, as in release 1.0;
+equiv against the resynthesized corrected RTL, rtl against the corrected
+RTL, gate simulation of the bench on the netlist (ISDB-T in ``guard`` and
+``core_reset``, DVB-T2 8K normal carriers in ``workload``), routing,
+antenna, DRC and LVS pass. ``signoff run signoff/icic.toml --release`` in
+the same folder: SIGNOFF PASS, 31 checks passed.
+
+ECO 1.1
+-------
+
+``make eco`` ran its three rounds on base 1.1 with the guides that the
+stage merged (``build/base/route_repair.guide``). Every round started at
++0.147 ns setup (slow) and +0.056 ns hold (fast) at 8.196 ns and changed
+nothing (``route: 0 touched nets routed again``). ``make touched``: 0 of
+55,830 instances against base 1.1. ``signoff run signoff/icic_eco.toml``:
+SIGNOFF PASS, 30 checks passed, with frozen (logic, pins, outline, clock
+tree: 0 changes; 0 nets rerouted) against base 1.1.
+
+Against release 1.0, ``make eco-metal-only`` counts 0 touched instances of
+the ECO database against the rebuilt 1.0 base, which has the same digest as
+the 1.0 ECO database, and runs the frozen check of the ECO configuration
+with the start and layers of base 1.1:
+
+.. code-block:: text
+
+   touched: 0 of 55830 standard-cell instances of the base (fill cells left out), 0.00% against at most 4.0%
+   PASS  frozen       12 of 12 items passed, 140 s
+   eco-metal-only: frozen against release 1.0 pass
+
+The first try of this stage stopped with ``error run: each [[macro]] needs
+its name``: the recipe that writes the configuration deleted every line
+starting with ``name =``, the macros' names with the configuration's own.
+Commits 1588993 and 447d154 delete only the configuration's name and check
+that the count of names stays; the stage then passed in the same folder.
+
+``eco/compare_layers.py`` from base 1.1 to the ECO database finds no
+changed mask and the same cells, but reports the tie net as changed,
+because the ECO's router wrote the tie net's pieces in another order; its
+net check compares each net's DEF text, so it would stop a fix whose router
+reorders an untouched net.
+
+``make lef-compare``:
+
+.. code-block:: text
+
+   lef-compare: build/base/views/icic.lef equals the release 1.0 abstract build/flow/views/icic.lef
+   lef-compare: build/eco/views/icic.lef equals the release 1.0 abstract build/flow/views/icic.lef

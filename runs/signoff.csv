@@ -5,26 +5,26 @@ icic,core_area_um2,5.16587e+06
 icic,die_area_um2,5.26778e+06
 icic,excepted_endpoints,1482
 icic,exceptions,15
-icic,hold_slack_ns,0.055854
+icic,hold_slack_ns,0.055858
 icic,max_delays_ns,48.51
 icic,period_ns,8.51
-icic,power_mw,82.9627
-icic,setup_slack_ns,0.460918
-icic,synth_cells,36600
+icic,power_mw,82.9636
+icic,setup_slack_ns,0.460905
+icic,synth_cells,36623
 icic,timed_endpoints,56351
-icic,wire_length_um,5.05812e+06
+icic,wire_length_um,5.05893e+06
 icic_eco,bench_symbol_cycles,27652
 icic_eco,cell_area_um2,1.04202e+06
 icic_eco,core_area_um2,5.16587e+06
 icic_eco,die_area_um2,5.26778e+06
 icic_eco,excepted_endpoints,1482
 icic_eco,exceptions,15
-icic_eco,hold_slack_ns,0.055854
+icic_eco,hold_slack_ns,0.055858
 icic_eco,max_delays_ns,48.196
 icic_eco,period_ns,8.196
-icic_eco,power_mw,86.1041
-icic_eco,setup_slack_ns,0.146918
-icic_eco,synth_cells,36600
+icic_eco,power_mw,86.105
+icic_eco,setup_slack_ns,0.146906
+icic_eco,synth_cells,36623
 icic_eco,timed_endpoints,56351
 icic_eco,touched_pct,0
-icic_eco,wire_length_um,5.05812e+06
+icic_eco,wire_length_um,5.05893e+06
