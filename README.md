@@ -18,11 +18,21 @@ masks change (section Release 1.1).
 
 ![Routed block](runs/layout.png)
 
-The picture is of base 1.1 in the release 1.1 run (commit @RUN@). The die is
+The picture is of base 1.1 in the release 1.1 run (commit 7df3aa1). The die is
 2.90 x 1.82 mm, with the four macro rows of the floorplan, the datapath in
 the center band and the crossing bus over the west gap.
 
-@STATUS@
+**Release 1.1 is signed off in both revisions.** In the release 1.1 run
+(section Release 1.1), `signoff run signoff/icic.toml` gave SIGNOFF PASS
+for base 1.1 at 117.5 MHz and `signoff run signoff/icic_eco.toml` gave
+SIGNOFF PASS for ECO 1.1 at 122 MHz, with setup, hold, slew, capacitance
+and clock-pin slew met in every mode and corner, `equiv` against the
+resynthesized corrected RTL and `rtl` against the corrected RTL. The frozen
+check shows the metal-only change: against the 1.0 base, no cell, pin,
+outline or clock-tree change and no change in Via3 to TopMetal2. The
+project's own checks and their fault runs pass on both databases, and
+`signoff/pending` is empty. `signoff run --release` gave SIGNOFF PASS on
+both.
 
 ## Targets and results
 
@@ -48,14 +58,14 @@ fast corners on extracted parasitics with 5% OCV.
 | size | about 36,000 logic cells at W = 3, at most 64,000 | 36,611 logic cells in the corrected resynthesis, 7,680 registers, 14 macros; 55,830 placed cells, as in release 1.0 | | sign-off, size and placement |
 | starting utilization | 53% at the floorplan | 52.98% on the fixed core; 53.89% at the first placement; 57.8% routed | | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
-| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | the same shapes as base 1.1: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules pass by the same layout | sign-off, routing, antenna, drc, lvs; `make extra-drc`, `make eco-extra-drc` |
+| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | the same shapes as base 1.1: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules not run on its GDS (same shapes as base 1.1) | sign-off, routing, antenna, drc, lvs; `make extra-drc`, `make eco-extra-drc` |
 | static IR drop | within 3% per rail | VDD 0.139% (1.66 mV), VSS 0.116% (1.39 mV) | VDD 0.144% (1.73 mV), VSS 0.120% (1.44 mV) | sign-off, ir |
 | power | | 83.0 mW in the workload run at 8.51 ns, 32.1 mW of it in the clock network | 86.1 mW at 8.196 ns, 33.3 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the resynthesized corrected RTL and comparison with the corrected RTL pass | gate simulation, equivalence with the resynthesized corrected RTL and RTL comparison pass | sign-off, gatesim, equiv, rtl |
 | bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
 | scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | passes on all 8 chains; fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
 | no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | 29 control outputs known; fails on a tied-off reset | `make reset-x-sim`, `make reset-x-sim-fault` |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin; LEF @LEF_B@ | written at 8.196 ns and read back at three corners; fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare` |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin; LEF equal to the 1.0 abstract | written at 8.196 ns and read back at three corners; fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare` |
 
 Earlier runs and their figures are in `runs/README.rst` and the run records.
 
@@ -109,18 +119,35 @@ pass, at commit 7df3aa1.
 | `make signoff`, sign-off command | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed |
 | frozen against the start | 0 changes in base layers, pins, outline, clock tree and in Via3 to TopMetal2; 0 cells added, removed, resized or moved; 2 nets rerouted | against base 1.1: 0 changes in logic, pins, outline and clock tree; 0 cells added, removed, resized or moved; 0 nets rerouted |
 | own checks | clock-report, check-layout, scan-sim, reset-x-sim, views-check and their fault runs pass | the same, and touched (0 of 55,830 against base 1.1) and its fault run pass |
-| `signoff run --release` | SIGNOFF PASS, 31 checks passed (record within 2% of `runs/signoff.csv`) | @E_RELEASE@ |
+| `signoff run --release` | SIGNOFF PASS, 31 checks passed (record within 2% of `runs/signoff.csv`) | SIGNOFF PASS, 31 checks passed |
 | kit's extra DRC rules | pass, 862 rules, 0 markers (run on a GDS streamed from a DEF of the same digest, section Checks not repeated) | not run on this GDS: its database has the same shapes on every layer and the same cells as base 1.1 |
-| abstract | @LEF_B2@ | @LEF_E2@ |
+| abstract | `icic.lef` equals the 1.0 abstract byte for byte (`make lef-compare`) | `icic.lef` equals the 1.0 abstract byte for byte; the ECO database against the 1.0 ECO database: 0 cells touched, and `[frozen]` with base layers, pins, outline, clock tree and Via3 to TopMetal2 kept passes (`make eco-metal-only`) |
 
-@CHECKS_NOT_REPEATED@
+Checks not repeated on the release 1.1 run's own files: the kit's extra DRC
+rules ran (`signoff run` of the configuration that `make extra-drc`
+writes, 71 minutes) on base 1.1 made in a scratch folder from a copy of the
+run's first-pass start with the stage of commit 7df3aa1. That database's
+DEF has the same digest as the run's base 1.1 (95b6a9bb...), and the two
+GDS files, streamed by the same script, have the same 7,601,119 records
+and differ only in the library's and the 355 structures' header records,
+which hold the time of writing.
+The ECO database has the same cells and, layer by layer, the same shapes as
+base 1.1 (`eco/compare_layers.py`; only the order of the tie net's pieces
+in the DEF differs), so the extra rules were not run on its GDS. In the
+second pass `make eco-metal-only`, the last stage, stopped on an error of
+the Makefile (the generated configuration lost the macros' names), so
+`make signoff` ended with a failure there and nowhere else; the recipe was
+mended in commits 1588993 and 447d154, and `make eco-metal-only` ran again
+in the same folder and passed.
+`signoff run --release` ran on both configurations in the same folder,
+beside the run's last stages.
 
 ## Release 1.0
 
 Release 1.0 is commit ca18eb9. Its figures come from one run of `make
 signoff SIGNOFF_ARGS=--record` in a clean clone of that commit, the release
 run, and the release bars were then run on the same build folder.
-`runs/signoff.csv` holds the figures of both configurations from that run.
+`runs/signoff.csv` held the figures of both configurations from that run.
 The release was first named at commit 23e35ab, whose run passed the sign-off
 command but failed the clock report's skew budget; commit ca18eb9 adds the
 balance of the clock branches on the extraction (runs: clock tree) and
@@ -169,8 +196,11 @@ ISDB-T starting values. The outline stays as fixed at the first freeze:
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review (DR-1 to
-DR-21); the reference model; the RTL with the self-test comparing at the
+Closed: release 1.1, the ISDB-T pilot sequence of the standard in the
+model, the RTL and the vectors, checked against four of the standard's
+per-segment starting values, and the metal-only change of both revisions
+with the review findings DR-22 to DR-27; the specification, the interface
+and the design review (DR-1 to DR-21); the reference model; the RTL with the self-test comparing at the
 stores' capture registers; the testbench with runs for DR-18 and DR-19, an
 exact faulty-signature check, occupancy-bound assertions in the delay line
 and `make prove-input` for the input stage's surviving mutant; the flow
@@ -200,6 +230,14 @@ Open:
   `views` in `build/base` or `build/eco` first. A build from a clean
   checkout is not affected.
 - The kit's density rules were not run.
+- Release 1.1's kit's extra DRC rules ran on a scratch copy of base 1.1
+  whose DEF has the same digest as the run's, not on the run's own GDS, and
+  not on the ECO revision's GDS, whose shapes equal base 1.1's (section
+  Release 1.1).
+- `eco/compare_layers.py` compares each net by its DEF text, so a router
+  that writes an untouched net's pieces in another order makes it stop,
+  as it reports between base 1.1 and the ECO database; the mask compare
+  itself is by shapes.
 - The pilot sign change of the DVB-T2 frame PN sequence is taken from carrier
   0 alone.
 - No bench run drives the RTL in ISDB-T Mode 2 or Mode 3: the vector case
@@ -238,7 +276,7 @@ the ECO rounds on base 1.1 into `build/eco`, its GDS and views, `signoff
 run signoff/icic_eco.toml` and the same own checks. `signoff-compare`
 compares each 1.1 abstract with the 1.0 one (`make lef-compare`) and runs
 the sign-off command's frozen check of the ECO revision against the 1.0 ECO
-database (`make eco-metal-only`). @TIME@ A failing check does not stop the
+database (`make eco-metal-only`). The second pass of the release 1.1 run took 115 minutes from the rewire to the last compare, on 8 threads beside the release bars; the 1.0 base took 98 minutes in the first pass. A failing check does not stop the
 others, and the target fails if any did. Commands that rebuild the 1.0
 base need `patch`, which `.ci/run` installs when it is missing.
 
