@@ -192,8 +192,12 @@ release 1.0.
    =========================================  ===========================
 
 What the chip takes again: the GDS, the netlist (``icic.v``), the SPEF of
-each corner and the Liberty models of the revision it uses. The LEF is unchanged: ``icic.lef`` of both 1.1 revisions equals that of release 1.0 byte for byte (``make lef-compare``). The
-SDC of each mode and the scan chain order are unchanged.
+each corner and the Liberty models of the revision it uses. The LEF is
+unchanged: ``icic.lef`` of both 1.1 revisions equals that of release 1.0
+byte for byte (``make lef-compare``). The constraints (``constraints/``)
+and the flow that writes the SDC views are those of release 1.0, and the
+scan chain order is release 1.0's; the SDC views of the two releases were
+not compared file by file.
 
 ECO revision
 ------------
