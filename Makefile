@@ -571,4 +571,45 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
-ci: model-test bench ci-flow
+ci: model-test bench bench-isdbt bench-isdbt-fault ci-flow
+
+# ISDB-T Mode 2 and Mode 3 on the RTL. The sign-off bench holds twelve runs
+# at most, so these two cases run in a Verilator build of their own; the
+# fault build takes the release 1.0 sequence and must fail on both.
+BENCH_ISDBT := build/bench_isdbt
+BENCH_ISDBT_CASES := isdbt_mode2 isdbt_mode3
+BENCH_FILES := tb/sg13g2_slgcp_1_model.v tb/sram_512x64_model.sv tb/sram_256x48_model.sv tb/icic_tb.sv
+VERILATE_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  -O1 -j 8 --top-module icic_tb -Irtl -Itb -o bench
+
+$(BENCH_ISDBT)/corrected/bench: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATE_BENCH) --Mdir $(@D) $(RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
+
+$(BENCH_ISDBT)/release_1_0/bench: $(START_RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATE_BENCH) --Mdir $(@D) $(START_RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
+
+.PHONY: bench-isdbt bench-isdbt-fault
+bench-isdbt: $(BENCH_ISDBT)/corrected/bench
+	for name in $(BENCH_ISDBT_CASES); do \
+	  echo "bench-isdbt: running $$name"; \
+	  $< +verilator+seed+1 +test=pilots +case=$$name +period_ns=8.51 > $(BENCH_ISDBT)/corrected/$$name.log 2>&1 || exit 1; \
+	  grep 'carriers checked' $(BENCH_ISDBT)/corrected/$$name.log || exit 1; \
+	  grep -q '^BENCH PASS$$' $(BENCH_ISDBT)/corrected/$$name.log || exit 1; \
+	  if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_ISDBT)/corrected/$$name.log; then exit 1; fi; \
+	done
+	@echo "bench-isdbt: $(BENCH_ISDBT_CASES) pass"
+
+bench-isdbt-fault: $(BENCH_ISDBT)/release_1_0/bench
+	for name in $(BENCH_ISDBT_CASES); do \
+	  echo "bench-isdbt-fault: running $$name on the release 1.0 sequence"; \
+	  $< +verilator+seed+1 +test=pilots +case=$$name +period_ns=8.51 > $(BENCH_ISDBT)/release_1_0/$$name.log 2>&1; \
+	  grep 'carriers checked' $(BENCH_ISDBT)/release_1_0/$$name.log || exit 1; \
+	  if grep -q '^BENCH PASS$$' $(BENCH_ISDBT)/release_1_0/$$name.log; then \
+	    echo "bench-isdbt-fault: $$name passed on the release 1.0 sequence"; exit 1; \
+	  fi; \
+	  grep -q '^BENCH FAIL' $(BENCH_ISDBT)/release_1_0/$$name.log || exit 1; \
+	done
+	@echo "bench-isdbt-fault: $(BENCH_ISDBT_CASES) fail on the release 1.0 sequence, as they must"

@@ -77,6 +77,7 @@ CASES = {
                                  (dvb_t2(2, 5, 7, 0, smooth_shift=3), 3)], {0, 7, 11}),
                0.02, 111),
     "isdbt_mode2": (lambda: schedule([(isdb_t(1, 0, smooth_shift=1), 5)], {0}), 0.04, 112),
+    "isdbt_mode3": (lambda: schedule([(isdb_t(2, 1, smooth_shift=1), 5)], {0}), 0.03, 113),
     "short": (lambda: schedule([(isdb_t(0, 2), 3), (dvb_t2(0, 1, 3, 0), 3)], {0, 3}), 0.02, 110),
 }
 

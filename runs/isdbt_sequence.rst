@@ -159,6 +159,7 @@ the model test (Mode 1, c = 0.2 per FFT window, 60 dB SNR, no smoothing).
    isdbt_gi          8        30.9 dB     -14.5 dB     +2.1 dB
    core_reset        5        29.3 dB     -13.9 dB     +3.8 dB
    isdbt_mode2       3        24.2 dB      -9.3 dB     +4.4 dB
+   isdbt_mode3       3        27.2 dB     -11.9 dB     +3.9 dB
    short             1        29.3 dB     -14.7 dB     +4.2 dB
    linear channel    6        26.7 dB     -11.1 dB     +7.5 dB
    ================  =======  ==========  ==========  ==========
@@ -173,11 +174,12 @@ channels and 7.5 dB on the linear channel.
 Not checked
 -----------
 
-The case ``isdbt_mode2`` is generated but is not one of the twelve bench
-runs, so no bench run drives the RTL in ISDB-T Mode 2 or Mode 3. These modes
-run the same register over more carriers, so the RTL's sequence is checked
-by the bench up to carrier 1,404 and beyond it only through the model. The physical flow, equivalence and the metal-only
-change of the routed databases were not run here.
+At the time of this run the case ``isdbt_mode2`` was generated but was not
+one of the twelve bench runs, so no bench run drove the RTL in ISDB-T Mode 2
+or Mode 3, and the RTL's sequence was checked by the bench only up to
+carrier 1,404. The section Bench runs in Mode 2 and Mode 3 below closes
+this. The physical flow, equivalence and the metal-only change of the
+routed databases were not run here.
 
 With the corrected signs the linear-channel figures of the model test move
 by 0.1 dB. At W = 4 the MER now rises from 26.7 to 35.2 dB at GI 1/32 and
@@ -186,3 +188,38 @@ from 27.9 to 36.5 dB at GI 1/4, and the signal normalized without the
 specification gave the 1.0 figures of 35.3, 36.6 and 7.2 dB at the time of
 this run, and the README and the integration notes listed the per-segment
 states as uncompared; both were brought up to date with release 1.1.
+
+Bench runs in Mode 2 and Mode 3
+-------------------------------
+
+The sign-off bench holds twelve runs at most, and all twelve are taken.
+``make bench-isdbt`` therefore builds the same testbench with Verilator in
+``build/bench_isdbt`` and runs it (``+test=pilots``) on two ISDB-T cases:
+``isdbt_mode2`` (Mode 2, GI 1/32, 2,809 carriers) and a new case
+``isdbt_mode3`` (Mode 3, GI 1/16, 5,617 carriers, five symbols, seed 113),
+both with every carrier compared with the model. ``make
+bench-isdbt-fault`` runs the same cases on the RTL with the release 1.0
+sequence and must see them fail. Adding ``isdbt_mode3`` to the vector
+generator left every other case byte-identical. Both targets run in ``make
+ci``, about 70 seconds each. On the corrected RTL (commit of this section):
+
+.. code-block:: text
+
+   bench-isdbt: running isdbt_mode2
+   56180 carriers checked, 57550 crossing-bus words checked, 0 errors
+   bench-isdbt: running isdbt_mode3
+   112340 carriers checked, 113710 crossing-bus words checked, 0 errors
+   bench-isdbt: isdbt_mode2 isdbt_mode3 pass
+
+On the release 1.0 sequence both stop at the testbench's limit of 200
+errors, from carrier 0 of the first cancelled symbol on:
+
+.. code-block:: text
+
+   bench-isdbt-fault: running isdbt_mode2 on the release 1.0 sequence
+   22672 carriers checked, 24004 crossing-bus words checked, 200 errors
+   bench-isdbt-fault: running isdbt_mode3 on the release 1.0 sequence
+   45137 carriers checked, 46469 crossing-bus words checked, 200 errors
+
+These runs are on the RTL only. Gate-level simulation, coverage and mutants
+of the sign-off command do not include them.
