@@ -223,6 +223,29 @@ lef-compare: $(BUILD)/views/icic.lef base-views eco-views
 	done | tee $(BASE)/reports/lef_compare.txt
 	! grep -q FAIL $(BASE)/reports/lef_compare.txt
 
+# The SDC views of each release 1.1 revision against those written from the
+# 1.0 base at the revision's period
+sdc-compare: $(BUILD)/6_final.odb
+	@mkdir -p $(BASE)/reports $(LOGS)
+	for period in 8.51 8.196; do \
+	  mkdir -p $(BUILD)/sdc_$$period; \
+	  ln -sfn ../6_final.odb $(BUILD)/sdc_$$period/6_final.odb; \
+	  for mode in $(VIEW_MODES); do \
+	    ICIC_BUILD_DIR=$(BUILD)/sdc_$$period VIEW=sdc MODE=$$mode VIEW_PERIOD=$$period $(OPENROAD) flow/views.tcl \
+	      > $(LOGS)/sdc_compare_$${mode}_$$period.log 2>&1 || exit 1; \
+	  done; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  for pair in "$(BASE) 8.51" "$(ECO) 8.196"; do \
+	    set -- $$pair; \
+	    if cmp -s $(BUILD)/sdc_$$2/views/icic_$$mode.sdc $$1/views/icic_$$mode.sdc; then \
+	      echo "sdc-compare: $$1/views/icic_$$mode.sdc equals the release 1.0 view at $$2 ns"; \
+	    else echo "sdc-compare: FAIL $$1/views/icic_$$mode.sdc differs from the release 1.0 view at $$2 ns"; fi; \
+	  done; \
+	done | tee $(BASE)/reports/sdc_compare.txt
+	! grep -q FAIL $(BASE)/reports/sdc_compare.txt
+	test $$(grep -c '^sdc-compare: build' $(BASE)/reports/sdc_compare.txt) -eq 6
+
 # Hand-off views: LEF, netlist, and SPEF and Liberty per corner, SDC per mode
 # One extraction serves every corner, scaled in its header as sign-off does.
 # Each timing model and each SDC is written in a session of its own. The ECO
@@ -420,7 +443,27 @@ signoff-eco: eco-gds eco-views touched
 	exit $$status
 
 # Both revisions against release 1.0: the abstracts, and the ECO's masks
-signoff-compare: lef-compare eco-metal-only
+signoff-compare: lef-compare sdc-compare eco-metal-only eco-masks eco-masks-fault
+
+# Masks of the ECO revision against base 1.1, from the two DEFs as made. The
+# timing ECO reconnects no pin to a tie net, so every net must keep its wires.
+.PHONY: sdc-compare eco-masks eco-masks-fault
+eco-masks:
+	@mkdir -p $(ECO)/reports
+	echo '# the timing ECO reconnects no pin' > $(ECO)/reports/no_pins.txt
+	python3 eco/compare_layers.py $(BASE)/6_final.def $(ECO)/6_final.def --pins $(ECO)/reports/no_pins.txt \
+	  --report $(ECO)/reports/changed_masks.txt
+	grep -qx 'changed ' $(ECO)/reports/changed_masks.txt
+
+# The same compare on a copy of the ECO DEF with one route piece moved by a track
+eco-masks-fault: eco-masks
+	@mkdir -p $(ECO)/fault
+	python3 eco/fault_moved_piece.py $(ECO)/6_final.def $(ECO)/fault/moved_piece.def
+	if python3 eco/compare_layers.py $(BASE)/6_final.def $(ECO)/fault/moved_piece.def --pins $(ECO)/reports/no_pins.txt \
+	  --report $(ECO)/fault/changed_masks.txt > $(ECO)/fault/compare_layers.log 2>&1; then \
+	  echo "eco-masks-fault: the compare passed a moved route piece"; exit 1; \
+	fi
+	grep '^compare_layers: FAIL net ' $(ECO)/fault/compare_layers.log
 
 # The kit's extra DRC rules on the delivered GDS of each revision
 # They take about 50 minutes on this die, so they run outside make signoff,

@@ -33,6 +33,11 @@ def terminals(head):
     return set(re.findall(r"\( (\S+ \S+) \)", head))
 
 
+# Compare a net by its pins and its route pieces, in any order the router wrote them
+def same_net(start, final):
+    return terminals(start[0]) == terminals(final[0]) and sorted(start[1]) == sorted(final[1])
+
+
 # Layers that a DEF path draws on: its own, and both metals and the cut of a via
 def layers_of(path):
     found = {path.split()[0]}
@@ -76,7 +81,7 @@ def main():
     changed_layers = set()
     lines = []
     for name in sorted(set(start_nets) & set(final_nets)):
-        if start_nets[name] == final_nets[name]:
+        if same_net(start_nets[name], final_nets[name]):
             continue
         if name not in allowed:
             failures.append(f"net {name} changed, and no reconnected pin is on it")

@@ -257,8 +257,8 @@ that the count of names stays; the stage then passed in the same folder.
 ``eco/compare_layers.py`` from base 1.1 to the ECO database finds no
 changed mask and the same cells, but reports the tie net as changed,
 because the ECO's router wrote the tie net's pieces in another order; its
-net check compares each net's DEF text, so it would stop a fix whose router
-reorders an untouched net.
+net check compared each net's DEF text, so it would stop a fix whose router
+reorders an untouched net. The section Compares after the run mends this.
 
 ``make lef-compare``:
 
@@ -266,3 +266,55 @@ reorders an untouched net.
 
    lef-compare: build/base/views/icic.lef equals the release 1.0 abstract build/flow/views/icic.lef
    lef-compare: build/eco/views/icic.lef equals the release 1.0 abstract build/flow/views/icic.lef
+
+Compares after the run
+----------------------
+
+These ran after the release 1.1 run, on its files, with the scripts of the
+commit that adds this section. None of them changes a database.
+
+``eco/compare_layers.py`` now compares each net by its pins and by its
+route pieces as a sorted list, so the order in which the router writes the
+pieces no longer counts. ``make eco-masks`` runs it from base 1.1 to the
+ECO database with no reconnected pin, and ``make eco-masks-fault`` runs it
+on a copy of the ECO DEF with one Metal2 piece moved by a track
+(``eco/fault_moved_piece.py``), which must fail. On the run's DEFs:
+
+.. code-block:: text
+
+   before (net check by DEF text):
+   compare_layers: changed masks
+   compare_layers: FAIL net net changed, and no reconnected pin is on it
+
+   make eco-masks:
+   compare_layers: 56180 nets in the start, 56180 in the final database
+   compare_layers: changed masks
+   compare_layers: PASS only the reconnected nets changed, by wires alone
+
+   make eco-masks-fault:
+   fault_moved_piece: NEW Metal2 ( 885600 712740 ) ( * 719040 ) -> NEW Metal2 ( 886080 712740 ) ( * 719040 )
+   compare_layers: FAIL net _00000_ changed, and no reconnected pin is on it
+
+The compare from the 1.0 base to base 1.1 gives the same result as in the
+run (Metal1, Via1, Metal2, Via2 and Metal3 changed on ``desc_standard`` and
+the tie net, PASS).
+
+``make sdc-compare`` writes the SDC view of every mode from the rebuilt
+1.0 base at 8.51 and at 8.196 ns, with the views script of the revisions,
+and compares them with the views of base 1.1 and of the ECO revision. All
+six are equal byte for byte:
+
+.. code-block:: text
+
+   sdc-compare: build/base/views/icic_func.sdc equals the release 1.0 view at 8.51 ns
+   sdc-compare: build/eco/views/icic_func.sdc equals the release 1.0 view at 8.196 ns
+   sdc-compare: build/base/views/icic_scan_shift.sdc equals the release 1.0 view at 8.51 ns
+   sdc-compare: build/eco/views/icic_scan_shift.sdc equals the release 1.0 view at 8.196 ns
+   sdc-compare: build/base/views/icic_mbist.sdc equals the release 1.0 view at 8.51 ns
+   sdc-compare: build/eco/views/icic_mbist.sdc equals the release 1.0 view at 8.196 ns
+
+The compare tells the periods apart: the 1.0 func view at 8.51 ns against
+the ECO revision's differs in 46 lines (the clock period and the port
+delays that are a share of it). ``make signoff`` now ends with
+``eco-masks``, ``eco-masks-fault`` and ``sdc-compare`` in its last stage;
+the release 1.1 run did not include them.
