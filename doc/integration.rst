@@ -196,8 +196,9 @@ each corner and the Liberty models of the revision it uses. The LEF is
 unchanged: ``icic.lef`` of both 1.1 revisions equals that of release 1.0
 byte for byte (``make lef-compare``). The constraints (``constraints/``)
 and the flow that writes the SDC views are those of release 1.0, and the
-scan chain order is release 1.0's; the SDC views of the two releases were
-not compared file by file.
+scan chain order is release 1.0's. The SDC view of every mode equals the
+one written from the release 1.0 base at the same period, byte for byte
+(``make sdc-compare``).
 
 ECO revision
 ------------

@@ -48,7 +48,7 @@ fast corners on extracted parasitics with 5% OCV.
 |---|---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.461 ns at slow in func and mbist | met at 8.196 ns: +0.147 ns at slow in func and mbist | sign-off, slack |
 | hold | 50 ps uncertainty | met in every mode and corner, worst +0.056 ns at fast (func and mbist), +0.061 ns in scan_shift | met, worst +0.056 ns at fast, +0.061 ns in scan_shift | sign-off, slack |
-| metal-only change | no cell added, removed, resized or moved against release 1.0 | 0 cells changed; masks Metal1, Via1, Metal2, Via2 and Metal3 changed, Via3 to TopMetal2 and every base layer unchanged; 2 nets rerouted | 0 cells changed against base 1.1 and against the 1.0 ECO database; no mask differs from base 1.1 (`eco/compare_layers.py`) | sign-off, frozen; `eco/compare_layers.py`; `make eco-metal-only` |
+| metal-only change | no cell added, removed, resized or moved against release 1.0 | 0 cells changed; masks Metal1, Via1, Metal2, Via2 and Metal3 changed, Via3 to TopMetal2 and every base layer unchanged; 2 nets rerouted | 0 cells changed against base 1.1 and against the 1.0 ECO database; no mask differs from base 1.1 (`make eco-masks`, commit 3caa0d0) | sign-off, frozen; `eco/compare_layers.py`; `make eco-metal-only`, `make eco-masks` |
 | ECO touched instances | at most 4% of the base's standard cells | | 0 of 55,830 (0.00%) against base 1.1; logic, pins, outline and clock tree frozen (0 changes) | `make touched`; sign-off, frozen and goals |
 | port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival | met; port register skew 0.173 ns at slow (bar 0.5 ns); black-box port slack of the views +1.333 ns setup, +0.255 ns hold | met; port register skew 0.173 ns; black-box port slack +1.019 ns setup, +0.255 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
 | clock-pin slew | at most 150 ps at typical | met: 145.4 ps | the base's tree | sign-off, clocks |
@@ -63,9 +63,10 @@ fast corners on extracted parasitics with 5% OCV.
 | power | | 83.0 mW in the workload run at 8.51 ns, 32.1 mW of it in the clock network | 86.1 mW at 8.196 ns, 33.3 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the resynthesized corrected RTL and comparison with the corrected RTL pass | gate simulation, equivalence with the resynthesized corrected RTL and RTL comparison pass | sign-off, gatesim, equiv, rtl |
 | bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
+| ISDB-T Mode 2 and Mode 3 on the RTL | every carrier as the model | 56,180 and 112,340 carriers, 0 errors; 200 errors each on the release 1.0 sequence (commit 89f491c) | the same RTL | `make bench-isdbt`, `make bench-isdbt-fault` |
 | scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | passes on all 8 chains; fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
 | no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | 29 control outputs known; fails on a tied-off reset | `make reset-x-sim`, `make reset-x-sim-fault` |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin; LEF equal to the 1.0 abstract | written at 8.196 ns and read back at three corners; fails on a model without one pin | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare` |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written and read back as a black box at three corners; the check fails on a model without one pin; LEF equal to the 1.0 abstract; SDC views equal to those of the 1.0 base at 8.51 ns (commit 3caa0d0) | written at 8.196 ns and read back at three corners; fails on a model without one pin; LEF equal to the 1.0 abstract; SDC views equal to those of the 1.0 base at 8.196 ns | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare`, `make sdc-compare` |
 
 Earlier runs and their figures are in `runs/README.rst` and the run records.
 
@@ -110,7 +111,13 @@ the stage; it was pulled into the same clone, the `build/base` and
 ran again. Make found the 1.0 base up to date, since none of its inputs
 differ between the two commits, and redid every stage from the rewire on.
 The figures of this README and `runs/signoff.csv` come from that second
-pass, at commit 7df3aa1.
+pass, at commit 7df3aa1, except those marked with a later commit. The
+commits after it change no RTL, sign-off configuration or script that
+makes a database: they add records and documents, the ISDB-T Mode 2 and
+Mode 3 bench target with its vector case, the mask and SDC compares, the
+fixed recipe of `make eco-metal-only`, and a net check in
+`eco/compare_layers.py` that ignores the order of a net's route pieces (it
+only reports, and gives the same result on the run's files).
 
 | item | base 1.1 (`signoff/icic.toml`, 117.5 MHz) | ECO 1.1 (`signoff/icic_eco.toml`, 122 MHz) |
 |---|---|---|
@@ -198,7 +205,8 @@ ISDB-T starting values. The outline stays as fixed at the first freeze:
 
 Closed: release 1.1, the ISDB-T pilot sequence of the standard in the
 model, the RTL and the vectors, checked against four of the standard's
-per-segment starting values, and the metal-only change of both revisions
+per-segment starting values and run on the RTL in ISDB-T Mode 2 and
+Mode 3, and the metal-only change of both revisions
 with the review findings DR-22 to DR-27; the specification, the interface
 and the design review (DR-1 to DR-21); the reference model; the RTL with the self-test comparing at the
 stores' capture registers; the testbench with runs for DR-18 and DR-19, an
@@ -234,18 +242,11 @@ Open:
   whose DEF has the same digest as the run's, not on the run's own GDS, and
   not on the ECO revision's GDS, whose shapes equal base 1.1's (section
   Release 1.1).
-- `eco/compare_layers.py` compares each net by its DEF text, so a router
-  that writes an untouched net's pieces in another order makes it stop,
-  as it reports between base 1.1 and the ECO database; the mask compare
-  itself is by shapes.
 - The pilot sign change of the DVB-T2 frame PN sequence is taken from carrier
   0 alone.
-- No bench run drives the RTL in ISDB-T Mode 2 or Mode 3: the vector case
-  `isdbt_mode2` is generated but is not one of the bench runs, so the RTL's
-  corrected sequence is checked by the bench up to carrier 1,404 of Mode 1,
-  by the sign-off equivalence and RTL checks against the corrected RTL, and
-  beyond carrier 1,404 only through the model's test of the standard's
-  starting values.
+- The ISDB-T Mode 2 and Mode 3 cases run on the RTL only (`make
+  bench-isdbt`), outside the sign-off bench, which is full at twelve runs,
+  so gate-level simulation, coverage and mutants do not include them.
 
 ## Building and testing
 
@@ -259,7 +260,9 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/icic.toml --only
-lock,design,bench,coverage,mutants`, and the flow through placement
+lock,design,bench,coverage,mutants`, the ISDB-T Mode 2 and Mode 3 cases on
+the RTL and on the release 1.0 sequence (`make bench-isdbt`, `make
+bench-isdbt-fault`), and the flow through placement
 (`make ci-flow`): synthesis, floorplan, power grid, placement and setup
 repair, timing at 8.51 and 8.196 ns, the floorplan and scan check with its
 fault tests, the flow checks on planted faults, and `signoff run
@@ -274,9 +277,12 @@ path, attach), its GDS and hand-off views, and runs `signoff run
 signoff/icic.toml` and the project's own checks on it. `signoff-eco` runs
 the ECO rounds on base 1.1 into `build/eco`, its GDS and views, `signoff
 run signoff/icic_eco.toml` and the same own checks. `signoff-compare`
-compares each 1.1 abstract with the 1.0 one (`make lef-compare`) and runs
-the sign-off command's frozen check of the ECO revision against the 1.0 ECO
-database (`make eco-metal-only`). The second pass of the release 1.1 run took 115 minutes from the rewire to the last compare, on 8 threads beside the release bars; the 1.0 base took 98 minutes in the first pass. A failing check does not stop the
+compares each 1.1 abstract and SDC view with the 1.0 ones (`make
+lef-compare`, `make sdc-compare`), runs the sign-off command's frozen check
+of the ECO revision against the 1.0 ECO database (`make eco-metal-only`)
+and compares its masks with base 1.1 (`make eco-masks` and its fault run;
+these three were added after the release 1.1 run and ran on copies of its
+files). The second pass of the release 1.1 run took 115 minutes from the rewire to the last compare, on 8 threads beside the release bars; the 1.0 base took 98 minutes in the first pass. A failing check does not stop the
 others, and the target fails if any did. Commands that rebuild the 1.0
 base need `patch`, which `.ci/run` installs when it is missing.
 
@@ -294,12 +300,14 @@ base need `patch`, which `.ci/run` installs when it is missing.
 | `make base`, `make rewired-equiv-fault` | base 1.1: tap pins, rewire, proof before routing, path and attach in `build/base`; the proof on the unchanged start, which must fail |
 | `make base-gds`, `make base-views` | GDS and hand-off views of base 1.1 in `build/base` |
 | `make resynth` | synthesis of the corrected RTL to `build/resynth/synth.v`, for the proofs |
-| `make lef-compare`, `make eco-metal-only` | each 1.1 abstract against the 1.0 one; the ECO revision against the 1.0 ECO database (touched cells and the frozen check with the layers of base 1.1) |
+| `make lef-compare`, `make sdc-compare`, `make eco-metal-only` | each 1.1 abstract against the 1.0 one; each 1.1 SDC view against the one written from the 1.0 base at the same period; the ECO revision against the 1.0 ECO database (touched cells and the frozen check with the layers of base 1.1) |
+| `make eco-masks`, `make eco-masks-fault` | the masks of the ECO revision against base 1.1, and the same compare on a copy with one route piece moved, which must fail |
 | `make timing` | placed timing at both periods and the report of the expected limits |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed or routed database |
 | `make clock-report` | skew and insertion per clock at three corners, held to the specification's clock budget |
 | `make post-route` | three repair rounds on the extracted routed database, the first two also balancing the clock branches on it |
 | `make cell-count` | cells by kind at every stage |
+| `make bench-isdbt`, `make bench-isdbt-fault` | the testbench on the ISDB-T Mode 2 and Mode 3 cases in a Verilator build of its own, and the same on the release 1.0 sequence, which must fail |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of base 1.1 or the ECO revision (about 50 minutes each, outside `make signoff`) |
 | `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on base 1.1 and its guides, timed in every mode before each round, and the touched-instance list and count against 4% of base 1.1 |
