@@ -31,6 +31,34 @@ the GDS of the ECO database:
 The main rules alone are 590; the extra rules bring the deck to 862. The
 kit's density rules were not run on either GDS.
 
+Release 1.1
+-----------
+
+On the release 1.1 run (second pass, commit 7df3aa1), both were run in the
+run's own build folder after ``make signoff`` and the release bars, on the
+delivered GDS of base 1.1 and of the ECO revision, side by side:
+
+.. code-block:: text
+
+   signoff run build/extra_drc/icic_extra_rules.toml --only drc
+   PASS  drc          3 of 3 items passed, 4887 s
+         gds/wires  0 shapes of the database are missing from the GDS
+         gds/cells  0 cells differ between the GDS and the database
+         deck       ran 862 KLayout rules
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+
+.. code-block:: text
+
+   signoff run build/extra_drc/icic_eco_extra_rules.toml --only drc -D base_cells=55830
+   PASS  drc          3 of 3 items passed, 4944 s
+         (items) the same three, ran 862 KLayout rules
+
+Before these, the extra rules had run once (71 minutes, pass) on base 1.1
+made in a scratch folder by the same stage, whose DEF has the same digest
+as the run's; the runs above replace that stand-in. The density rules were
+not run.
+
 Release candidate run
 ---------------------
 

@@ -58,7 +58,7 @@ fast corners on extracted parasitics with 5% OCV.
 | size | about 36,000 logic cells at W = 3, at most 64,000 | 36,611 logic cells in the corrected resynthesis, 7,680 registers, 14 macros; 55,830 placed cells, as in release 1.0 | | sign-off, size and placement |
 | starting utilization | 53% at the floorplan | 52.98% on the fixed core; 53.89% at the first placement; 57.8% routed | | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
-| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | the same shapes as base 1.1: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules not run on its GDS (same shapes as base 1.1) | sign-off, routing, antenna, drc, lvs; `make extra-drc`, `make eco-extra-drc` |
+| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.06 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | the same shapes as base 1.1: 0 router violations, 0 DRC markers, LVS passes; extra DRC rules pass (862 rules, 0 markers) | sign-off, routing, antenna, drc, lvs; `make extra-drc`, `make eco-extra-drc` |
 | static IR drop | within 3% per rail | VDD 0.139% (1.66 mV), VSS 0.116% (1.39 mV) | VDD 0.144% (1.73 mV), VSS 0.120% (1.44 mV) | sign-off, ir |
 | power | | 83.0 mW in the workload run at 8.51 ns, 32.1 mW of it in the clock network | 86.1 mW at 8.196 ns, 33.3 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the resynthesized corrected RTL and comparison with the corrected RTL pass | gate simulation, equivalence with the resynthesized corrected RTL and RTL comparison pass | sign-off, gatesim, equiv, rtl |
@@ -127,27 +127,19 @@ only reports, and gives the same result on the run's files).
 | frozen against the start | 0 changes in base layers, pins, outline, clock tree and in Via3 to TopMetal2; 0 cells added, removed, resized or moved; 2 nets rerouted | against base 1.1: 0 changes in logic, pins, outline and clock tree; 0 cells added, removed, resized or moved; 0 nets rerouted |
 | own checks | clock-report, check-layout, scan-sim, reset-x-sim, views-check and their fault runs pass | the same, and touched (0 of 55,830 against base 1.1) and its fault run pass |
 | `signoff run --release` | SIGNOFF PASS, 31 checks passed (record within 2% of `runs/signoff.csv`) | SIGNOFF PASS, 31 checks passed |
-| kit's extra DRC rules | pass, 862 rules, 0 markers (run on a GDS streamed from a DEF of the same digest, section Checks not repeated) | not run on this GDS: its database has the same shapes on every layer and the same cells as base 1.1 |
+| kit's extra DRC rules | pass, 862 rules, 0 markers (`make extra-drc`, 4,887 s) | pass, 862 rules, 0 markers (`make eco-extra-drc`, 4,944 s) |
 | abstract | `icic.lef` equals the 1.0 abstract byte for byte (`make lef-compare`) | `icic.lef` equals the 1.0 abstract byte for byte; the ECO database against the 1.0 ECO database: 0 cells touched, and `[frozen]` with base layers, pins, outline, clock tree and Via3 to TopMetal2 kept passes (`make eco-metal-only`) |
 
-Checks not repeated on the release 1.1 run's own files: the kit's extra DRC
-rules ran (`signoff run` of the configuration that `make extra-drc`
-writes, 71 minutes) on base 1.1 made in a scratch folder from a copy of the
-run's first-pass start with the stage of commit 7df3aa1. That database's
-DEF has the same digest as the run's base 1.1 (95b6a9bb...), and the two
-GDS files, streamed by the same script, have the same 7,601,119 records
-and differ only in the library's and the 355 structures' header records,
-which hold the time of writing.
-The ECO database has the same cells and, layer by layer, the same shapes as
-base 1.1 (`eco/compare_layers.py`; only the order of the tie net's pieces
-in the DEF differs), so the extra rules were not run on its GDS. In the
-second pass `make eco-metal-only`, the last stage, stopped on an error of
-the Makefile (the generated configuration lost the macros' names), so
-`make signoff` ended with a failure there and nowhere else; the recipe was
-mended in commits 1588993 and 447d154, and `make eco-metal-only` ran again
-in the same folder and passed.
-`signoff run --release` ran on both configurations in the same folder,
-beside the run's last stages.
+After the run, `make extra-drc` and `make eco-extra-drc` ran the kit's
+extra DRC rules in the run's own build folder on the delivered GDS of base
+1.1 and of the ECO revision (runs: extra DRC rules on the delivered GDS).
+In the second pass `make eco-metal-only`, the last stage, stopped on an
+error of the Makefile (the generated configuration lost the macros'
+names), so `make signoff` ended with a failure there and nowhere else; the
+recipe was mended in commits 1588993 and 447d154, and `make
+eco-metal-only` ran again in the same folder and passed. `signoff run
+--release` ran on both configurations in the same folder, beside the run's
+last stages.
 
 ## Release 1.0
 
@@ -238,10 +230,6 @@ Open:
   `views` in `build/base` or `build/eco` first. A build from a clean
   checkout is not affected.
 - The kit's density rules were not run.
-- Release 1.1's kit's extra DRC rules ran on a scratch copy of base 1.1
-  whose DEF has the same digest as the run's, not on the run's own GDS, and
-  not on the ECO revision's GDS, whose shapes equal base 1.1's (section
-  Release 1.1).
 - The pilot sign change of the DVB-T2 frame PN sequence is taken from carrier
   0 alone.
 - The ISDB-T Mode 2 and Mode 3 cases run on the RTL only (`make
@@ -309,7 +297,7 @@ base need `patch`, which `.ci/run` installs when it is missing.
 | `make cell-count` | cells by kind at every stage |
 | `make bench-isdbt`, `make bench-isdbt-fault` | the testbench on the ISDB-T Mode 2 and Mode 3 cases in a Verilator build of its own, and the same on the release 1.0 sequence, which must fail |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
-| `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of base 1.1 or the ECO revision (about 50 minutes each, outside `make signoff`) |
+| `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of base 1.1 or the ECO revision (41 to 82 minutes each here, outside `make signoff`) |
 | `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on base 1.1 and its guides, timed in every mode before each round, and the touched-instance list and count against 4% of base 1.1 |
 | `make eco-gds`, `make eco-views` | GDS and hand-off views of the ECO revision in `build/eco` |
 | `make scan-sim`, `make scan-sim-fault` | scan shift through every chain of the routed netlist, and the same on two exchanged flops |
