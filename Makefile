@@ -403,7 +403,8 @@ touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touche
 	  echo "touched-fault: the check passed a database with one instance in 20 moved"; exit 1; \
 	fi
 	grep '^touched: FAIL' $(LOGS)/touched_fault.log
-	@echo "touched-fault: the check failed on the moved instances, as it must"
+	grep '^rewired ' $(ECO)/fault/touched_instances.txt
+	@echo "touched-fault: the check failed on the moved instances and listed the swapped inputs, as it must"
 
 # Full sign-off of both revisions: every stage from a clean checkout to GDS
 # and the views, the command and the project's own checks on the base, then

@@ -55,8 +55,10 @@ release_nets $held
 upsize_electrical_drivers 1
 # Size only, as the post-route repair does
 # Buffer removal crashed on the closure database (signal 11 in UnbufferMove)
-# and rebuffering stopped on routes that the guides miss (RSZ-0074).
-repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes
+# and rebuffering stopped on routes that the guides miss (RSZ-0074). A pin
+# swap is estimated on the old wires but makes the router redo both nets,
+# and on base 1.1 at 7.95 ns one swap turned -0.10 ns into -0.49 ns.
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_pin_swap -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_slack "repaired, new wires estimated"
