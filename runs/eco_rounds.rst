@@ -165,3 +165,77 @@ scan_shift: hold          +0.195 ns    +0.118 ns    +0.061 ns
 The sign-off command's figures on the ECO database are the same to the
 picosecond (setup +0.14692 ns, hold +0.055854 ns). The rounds' editing path
 was last exercised on the trial database of commit d57810d (above).
+
+Trials on base 1.1 at 7.95 ns
+-----------------------------
+
+Base 1.1 meets 8.196 ns, so the ECO of release 1.1 changed nothing. To run
+the editing path on base 1.1, the rounds ran twice more in scratch folders
+on a copy of the release 1.1 run's base 1.1, with ``eco_period`` set to
+7.95 ns (125.8 MHz) in the scratch copy of ``flow/settings.tcl``. At that
+period the base misses by 0.099 ns on two endpoints of the canceller's
+output stream registers (``stream_data[22]_reg`` and
+``stream_data[18]_reg``). Nothing in the repository runs at 7.95 ns.
+
+The first trial used the rounds of commit 3a1ec16. Its setup repair sized
+up two gates and swapped the inputs of two others:
+
+.. code-block:: text
+
+   eco: round 1 start at 7.950 ns: setup WNS -0.099 ns TNS -0.32 ns (slow) ...
+   eco: round 1 repaired, new wires estimated at 7.950 ns: setup WNS 0.197 ns TNS 0.00 ns (slow) ...
+   route: 7 touched nets routed again
+   eco: round 2 start at 7.950 ns: setup WNS -0.494 ns TNS -0.49 ns (slow) ...
+   eco: round 3 start at 7.950 ns: setup WNS -0.150 ns TNS -0.15 ns (slow) ...
+   eco_timing: after the last round func slow, core_clk at 7.950 ns: setup WNS -0.203 ns ...
+
+The swap is estimated on the old wires, but each swapped pin leaves its net
+with a wire to the wrong pin, so the router redid both nets of each swapped
+gate. One of them was ``_34360_`` (sg13g2_a22oi_1), the last gate before
+``stream_data[22]_reg``. Its input net from ``_34357_`` came back longer,
+through Metal5, and its load rose from 46 to 59 fF, which raised the slew
+at ``_34357_/Y`` from 1.03 to 1.28 ns. The path fell from -0.10 to
+-0.49 ns. Rounds 2 and
+3 swapped the pins back and forth and ended at -0.203 ns. The rounds'
+route count missed the swapped nets because it follows new, resized and
+moved cells only, and the touched list did not count a swap at all.
+
+Commit 6925f13 runs the rounds' setup repair with ``-skip_pin_swap`` and
+lists an instance whose nets moved to other pins as ``rewired`` in the
+touched list (``make touched-fault`` now also swaps the inputs of one NAND
+gate and must see it listed). The second trial, with those rounds:
+
+.. code-block:: text
+
+   eco: round 1 start at 7.950 ns: setup WNS -0.099 ns TNS -0.32 ns (slow) ...
+   eco: round 1 repaired, new wires estimated at 7.950 ns: setup WNS 0.191 ns TNS 0.00 ns (slow) ...
+   route: 9 touched nets routed again
+   eco: round 2 start at 7.950 ns: setup WNS 0.192 ns TNS 0.00 ns (slow) ...
+   touched: 0 added, 0 removed, 3 resized, 0 moved, 0 rewired
+   touched: 3 of 55830 standard-cell instances of the base (fill cells left out), 0.01% against at most 4.0%
+
+======================  ==============  ==============
+after the last round    first trial     second trial
+======================  ==============  ==============
+setup, slow             -0.203 ns       +0.192 ns
+hold, fast              +0.056 ns       +0.056 ns
+scan_shift hold, fast   +0.061 ns       +0.061 ns
+router violations       0               0
+touched                 2 resized,      3 resized
+                        1 rewired
+======================  ==============  ==============
+
+The estimate of the second trial held on the extraction to the picosecond,
+and no register or clock cell changed. The same rounds at 8.196 ns on the
+same copy of base 1.1 gave a DEF and a netlist equal byte for byte to those
+of the release 1.1 run's ECO revision, so the change leaves ECO 1.1 as it
+is. With the new count, the ECO revision of that run still lists 0 touched
+instances (0 rewired), and the ECO against the 1.0 base lists none either:
+the two pins of the metal-only fix moved to another net, which the count
+leaves to the mask compare. The trials' databases were not signed off.
+
+The base flow's own post-route repair (``flow/post_route.tcl``) still
+allows pin swaps. It belongs to the frozen 1.0 flow, whose database must
+equal the 1.0 release digest, and its swapped nets are routed again by the
+router, as in the first trial; sign-off's LVS and routing checks passed on
+its output.

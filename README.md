@@ -217,8 +217,15 @@ Open:
 
 - The 122 MHz target needed no ECO edit: the flow repairs the base at the
   ECO's period, so the routed base met 8.196 ns, and the three ECO rounds
-  touched no instance. The rounds' editing path was last exercised on the
-  trial database of commit d57810d (7 instances touched).
+  touched no instance. Their editing path ran on a copy of base 1.1 at
+  7.95 ns as a trial, outside the sign-off: the first trial found that the
+  repair's pin swaps made the router redo nets and lose 0.4 ns, and with
+  the swaps left out (commit 6925f13) the rounds met 7.95 ns with 3
+  instances resized (runs: ECO trial on the closure database). The same
+  rounds at 8.196 ns give the release run's ECO database byte for byte.
+  The base flow's post-route repair, part of the frozen 1.0 flow, still
+  swaps pins; the router reroutes those nets and sign-off passed on its
+  output.
 - The register skew at slow, 0.388 ns, lies 22 ps inside its budget of
   0.41 ns. The latest registers are those of the pilot capture gate of
   macro 6, which lies farther than the balance's hoist distance (600 um)
@@ -298,7 +305,7 @@ base need `patch`, which `.ci/run` installs when it is missing.
 | `make bench-isdbt`, `make bench-isdbt-fault` | the testbench on the ISDB-T Mode 2 and Mode 3 cases in a Verilator build of its own, and the same on the release 1.0 sequence, which must fail |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of base 1.1 or the ECO revision (41 to 82 minutes each here, outside `make signoff`) |
-| `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on base 1.1 and its guides, timed in every mode before each round, and the touched-instance list and count against 4% of base 1.1 |
+| `make eco`, `make touched`, `make touched-fault` | ECO rounds at 8.196 ns on base 1.1 and its guides, timed in every mode before each round, and the touched-instance list and count against 4% of base 1.1 (added, removed, resized, moved, and rewired where a pin swap moved nets between pins), and the same on a copy with one instance in 20 moved and one gate's inputs swapped |
 | `make eco-gds`, `make eco-views` | GDS and hand-off views of the ECO revision in `build/eco` |
 | `make scan-sim`, `make scan-sim-fault` | scan shift through every chain of the routed netlist, and the same on two exchanged flops |
 | `make reset-x-sim`, `make reset-x-sim-fault` | four-state check that no control output is unknown after reset, and the same on a flop whose reset is tied off |
