@@ -396,9 +396,9 @@ eco-metal-only: $(ECO)/6_final.odb $(ECO)/6_final.gds $(BUILD)/reports/start_dig
 
 # The same on a copy of the ECO database with one instance in 20 moved
 touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touched.tcl
-	@mkdir -p $(ECO)/fault
+	@mkdir -p $(ECO)/fault $(LOGS)
 	FAULT_INPUT=$(ECO)/6_final.odb FAULT_OUTPUT=$(ECO)/fault/moved.odb $(OPENROAD) eco/fault_touched.tcl > $(LOGS)/fault_touched.log 2>&1
-	if ECO_DB=$(ECO)/fault/moved.odb TOUCHED_LIST=$(ECO)/fault/touched_instances.txt \
+	if BASE_DB=$(BASE)/6_final.odb ECO_DB=$(ECO)/fault/moved.odb TOUCHED_LIST=$(ECO)/fault/touched_instances.txt \
 	  $(OPENROAD) scripts/touched_instances.tcl > $(LOGS)/touched_fault.log 2>&1; then \
 	  echo "touched-fault: the check passed a database with one instance in 20 moved"; exit 1; \
 	fi
