@@ -31,6 +31,8 @@ release run at 8.196 ns (ECO)   sign-off          +0.147      0.00          +0.0
 1.1 first pass, commit 1d4aa3c  sign-off          +0.461      0.00          +0.056        0         0      2,984,948
 release 1.1, commit 7df3aa1     sign-off          +0.461      0.00          +0.056        0         0      2,984,948
 release 1.1 at 8.196 ns (ECO)   sign-off          +0.147      0.00          +0.056        0         0      2,984,948
+1.1 confirmation, 9bd4897       sign-off          +0.461      0.00          +0.056        0         0      2,984,948
+1.1 confirmation, ECO           sign-off          +0.147      0.00          +0.056        0         0      2,984,948
 ECO trial, 7.95 ns, 3a1ec16     ECO rounds        -0.203      -0.20         +0.056        0         0      2,984,957
 ECO trial, 7.95 ns, 6925f13     ECO rounds        +0.192      0.00          +0.056        0         0      2,984,962
 ==============================  ================  ==========  ============  ============  ========  =====  ============
@@ -47,7 +49,8 @@ was made without the kit's extra DRC rules. The first pass of release 1.1
 passed every check of base 1.1 but routing (four router violations on the
 new path, runs: release 1.1 metal-only fix); the rows of release 1.1 are
 base 1.1 and its ECO revision, made by the metal-only fix from the rebuilt
-1.0 base. The two ECO trials ran the rounds on a copy of base 1.1 at
+1.0 base. The confirmation run repeated the second pass at commit 9bd4897
+in the same clone and gave the same databases and figures. The two ECO trials ran the rounds on a copy of base 1.1 at
 7.95 ns (runs: ECO trial on the closure database, Trials on base 1.1); their
 figures are the rounds' own timing on the extraction, and their DRC column
 is the router's count.

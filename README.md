@@ -112,12 +112,22 @@ ran again. Make found the 1.0 base up to date, since none of its inputs
 differ between the two commits, and redid every stage from the rewire on.
 The figures of this README and `runs/signoff.csv` come from that second
 pass, at commit 7df3aa1, except those marked with a later commit. The
-commits after it change no RTL, sign-off configuration or script that
-makes a database: they add records and documents, the ISDB-T Mode 2 and
-Mode 3 bench target with its vector case, the mask and SDC compares, the
-fixed recipe of `make eco-metal-only`, and a net check in
-`eco/compare_layers.py` that ignores the order of a net's route pieces (it
-only reports, and gives the same result on the run's files).
+commits after it add records and documents, the ISDB-T Mode 2 and Mode 3
+bench target with its vector case, the mask and SDC compares, the fixed
+recipe of `make eco-metal-only`, a net check in `eco/compare_layers.py`
+that ignores the order of a net's route pieces, ECO rounds without pin
+swaps and a touched count that lists swapped pins. None changes the RTL or
+a sign-off configuration.
+
+Confirmation run at commit 9bd4897: the same clone was brought to that
+commit, its `build/base`, `build/eco` and sign-off folders were moved
+aside, and `make signoff SIGNOFF_ARGS=--record` ran again (113 minutes;
+make found the 1.0 base up to date). Every stage passed, the compares
+added after the release run among them. Base 1.1 and the ECO database came
+out with DEF files equal byte for byte to those of the second pass. Both
+configurations gave SIGNOFF PASS with 30 checks, and the record left
+`runs/signoff.csv` unchanged. `signoff run --release` gave SIGNOFF PASS
+with 31 checks on each.
 
 | item | base 1.1 (`signoff/icic.toml`, 117.5 MHz) | ECO 1.1 (`signoff/icic_eco.toml`, 122 MHz) |
 |---|---|---|
