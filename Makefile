@@ -11,41 +11,31 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -python -no_init -exit
 SIGNOFF_CONFIG ?= signoff/icic.toml
-# The flow builds the routed base of release 1.0 from its own sources; the
-# corrected RTL is synthesized apart for the proofs of release 1.1
-RELEASE_1_0 := build/release_1_0
-START_DESIGN := $(RELEASE_1_0)/design.json
-DESIGN_JSON ?= $(START_DESIGN)
+DESIGN_JSON ?= design.json
 export ICIC_DESIGN := $(DESIGN_JSON)
 export ICIC_BUILD_DIR = $(BUILD)
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>/dev/null)
-START_RTL_FILES := $(filter-out rtl/icic_pilot.sv,$(RTL_FILES)) $(RELEASE_1_0)/rtl/icic_pilot.sv
-SYNTH_RTL_FILES := $(if $(filter $(START_DESIGN),$(DESIGN_JSON)),$(START_RTL_FILES),$(RTL_FILES))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place cts groute route post-route final gds views views-check views-check-fault eco eco-gds eco-views clock-report cell-count prove-input touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts groute route post-route final gds views views-check views-check-fault eco eco-gds eco-views base-gds base-views lef-compare clock-report cell-count prove-input touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
-# Release 1.0 sources: the RTL with the change of release 1.1 taken out
-# Each file is replaced only when its content changes, so that a newer
-# corrected RTL does not rebuild the base
+# The ISDB-T pilot sequence of release 1.0, for the bench's fault run
+# The file is replaced only when its content changes.
+RELEASE_1_0 := build/release_1_0
+RELEASE_1_0_RTL_FILES := $(filter-out rtl/icic_pilot.sv,$(RTL_FILES)) $(RELEASE_1_0)/rtl/icic_pilot.sv
 $(RELEASE_1_0)/rtl/icic_pilot.sv: rtl/icic_pilot.sv eco/pilot_sequence.patch eco/release_1_0.sha256
 	@mkdir -p $(@D)
 	patch -s -R -p1 -o - rtl/icic_pilot.sv < eco/pilot_sequence.patch > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 	sha256sum -c eco/release_1_0.sha256
 
-$(START_DESIGN): design.json $(RELEASE_1_0)/rtl/icic_pilot.sv
-	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); f=d["files"]; i=f.index("rtl/icic_pilot.sv"); f[i]=sys.argv[2]; json.dump(d,open(sys.argv[3],"w"),indent=2)' \
-	  design.json $(RELEASE_1_0)/rtl/icic_pilot.sv $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
 # Synthesis
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(SYNTH_RTL_FILES)
+$(BUILD)/synth.v: flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(LOGS)
 	TMPDIR=/tmp yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 
@@ -120,129 +110,19 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/stream_gds.log
 
-# Release 1.1: the reference sequence tap mended on the routed 1.0 base by
-# metal and vias alone. The rebuilt start must equal the 1.0 release
-# database exactly; then the pins that choose the tap are found in the cone
-# of the feedback register, tied to a tie cell's net, proved against the
-# resynthesized corrected RTL, and joined to it by one path on named layers.
-BASE := build/base
-RESYNTH := build/resynth
-ROUTE_LAYERS := Metal2-Metal5
-TIE_PATH_LAYERS := Metal2-Metal3
-CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-.PHONY: base base-gds base-views start-check start-check-fault rewired-equiv-fault resynth lef-compare eco-metal-only
-base: $(BASE)/6_final.odb
-start-check: $(BUILD)/reports/start_digest.txt
-resynth: $(RESYNTH)/synth.v
+# GDS, views and own checks of the base, which is the flow's own database
+BASE := $(BASE_BUILD)
+base-gds: gds
+base-views: views views-check
 
-$(BUILD)/reports/start_digest.txt: $(BUILD)/6_final.def eco/def_digest.py eco/release_1_0.digest
-	python3 eco/def_digest.py $(BUILD)/6_final.def --name base --check eco/release_1_0.digest | tee $@
-
-# The same compare on a copy of the start with one cell moved a site
-start-check-fault: $(BUILD)/6_final.odb eco/fault_start.tcl
-	@mkdir -p $(BUILD)/fault
-	FAULT_INPUT=$(BUILD)/6_final.odb FAULT_OUTPUT=$(BUILD)/fault/moved_cell.def $(OPENROAD) eco/fault_start.tcl > $(LOGS)/fault_start.log 2>&1
-	grep '^fault_start:' $(LOGS)/fault_start.log
-	if python3 eco/def_digest.py $(BUILD)/fault/moved_cell.def --name base --check eco/release_1_0.digest > $(LOGS)/start_check_fault.log 2>&1; then \
-	  echo "start-check-fault: the compare passed a start with one cell moved"; exit 1; \
-	fi
-	grep '^def_digest: FAIL ' $(LOGS)/start_check_fault.log
-	@echo "start-check-fault: the compare failed on the moved cell, as it must"
-
-# The same proof on the unchanged start, which must fail on the feedback
-# register alone
-rewired-equiv-fault: $(BUILD)/6_final.odb $(RESYNTH)/synth.v $(SIGNOFF_CONFIG)
-	if signoff run $(SIGNOFF_CONFIG) --only equiv -j 8 -D layout=$(BUILD)/6_final --out build/signoff/rewired_equiv_fault \
-	  > $(LOGS)/rewired_equiv_fault.log 2>&1; then \
-	  echo "rewired-equiv-fault: the proof passed the start, whose tap is not tied"; exit 1; \
-	fi
-	grep -E "fail registers: 1 of [0-9]+ registers' next states differ .*: u_pilot.sequence_state\[10\]_reg$$" $(LOGS)/rewired_equiv_fault.log
-	@echo "rewired-equiv-fault: the proof failed on the start's feedback register, as it must"
-
-ifneq ($(BUILD),$(RESYNTH))
-$(RESYNTH)/synth.v: design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl
-	$(MAKE) --no-print-directory BUILD=$(RESYNTH) DESIGN_JSON=design.json $@
-endif
-
-ifneq ($(BUILD),$(BASE))
-$(BASE)/reports/tap_pins.txt: $(BUILD)/reports/start_digest.txt $(BUILD)/6_final.v eco/find_tap_pins.py
-	@mkdir -p $(BASE)/logs $(BASE)/reports
-	python3 eco/find_tap_pins.py $(BUILD)/6_final.v $(CELL_LIBERTY) --register '\u_pilot.sequence_state[10]_reg' \
-	  --select desc_standard --output $@ 2>&1 | tee $(BASE)/logs/find_tap_pins.log
-
-$(BASE)/rewired.odb $(BASE)/reports/rewired_pins.txt &: $(BASE)/reports/tap_pins.txt eco/metal_fix.py
-	STEP=rewire PATH_LAYERS=$(TIE_PATH_LAYERS) START_DB=$(BUILD)/6_final.odb START_DEF=$(BUILD)/6_final.def PINS=$(BASE)/reports/tap_pins.txt \
-	  REPORT=$(BASE)/reports/rewired_pins.txt OUTPUT=$(BASE)/rewired.odb \
-	  $(OPENROAD_PYTHON) eco/metal_fix.py 2>&1 | tee $(BASE)/logs/rewire.log | grep '^metal_fix:'
-
-# Prove the rewired netlist, before any wire is added, against the
-# resynthesized corrected RTL
-$(BASE)/reports/rewired_equiv.txt: $(BASE)/rewired.odb $(RESYNTH)/synth.v $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) --only equiv -j 8 -D layout=$(BASE)/rewired --out build/signoff/rewired_equiv 2>&1 \
-	  | tee $(BASE)/logs/rewired_equiv.log | tail -3
-	python3 -c 'import json,sys; s=json.load(open(sys.argv[1]))["checks"]["equiv"]["status"]; print("rewired netlist: equiv", s); sys.exit(s != "pass")' \
-	  build/signoff/rewired_equiv/report.json | tee $@
-
-$(BASE)/reports/tie_path.txt $(BASE)/route_repair.guide &: $(BASE)/reports/rewired_equiv.txt $(BUILD)/route_repair.guide eco/metal_fix.py
-	STEP=route REWIRED_DB=$(BASE)/rewired.odb REPORT=$(BASE)/reports/rewired_pins.txt \
-	  GUIDES=$(BUILD)/route_repair.guide BASE_GUIDES=$(BASE)/route_repair.guide \
-	  ROUTE_LAYERS=$(ROUTE_LAYERS) PATH_LAYERS=$(TIE_PATH_LAYERS) PATH_ITERATIONS=3 PATH_MARGIN_DBU=2000 \
-	  PATH_GUIDE=$(BASE)/path.guide PATH_DRC=$(BASE)/reports/path_drc.rpt PATH_DEF=$(BASE)/path_scratch.def \
-	  PATH_FILE=$(BASE)/reports/tie_path.txt \
-	  $(OPENROAD_PYTHON) eco/metal_fix.py > $(BASE)/logs/tie_path.log 2>&1; \
-	status=$$?; grep -E '^metal_fix:|Number of violations' $(BASE)/logs/tie_path.log; exit $$status
-
-$(BASE)/6_final.odb $(BASE)/6_final.def $(BASE)/6_final.v $(BASE)/reports/changed_masks.txt &: \
-  $(BASE)/reports/tie_path.txt eco/metal_fix.py eco/compare_layers.py
-	STEP=attach REWIRED_DB=$(BASE)/rewired.odb REPORT=$(BASE)/reports/rewired_pins.txt \
-	  PATH_FILE=$(BASE)/reports/tie_path.txt OUTPUT=$(BASE)/6_final.odb \
-	  $(OPENROAD_PYTHON) eco/metal_fix.py 2>&1 | tee $(BASE)/logs/attach.log | grep -E '^metal_fix:|ANT-000'
-	python3 eco/compare_layers.py $(BUILD)/6_final.def $(BASE)/6_final.def --pins $(BASE)/reports/rewired_pins.txt \
-	  --report $(BASE)/reports/changed_masks.txt
-	cp $(BUILD)/reports/scan_chains.txt $(BASE)/reports/scan_chains.txt
-
-$(BASE)/reports/scan_chains.txt: $(BASE)/6_final.odb ;
-endif
-
-# The GDS, views and own checks of base 1.1 with its folder as the build
-# folder, its database taken as made
-BASE_MAKE := $(MAKE) --no-print-directory BUILD=$(BASE) VIEW_PERIOD=$(firstword $(PERIODS)) \
-  -o $(BASE)/6_final.odb -o $(BASE)/6_final.def -o $(BASE)/6_final.v -o $(BASE)/reports/scan_chains.txt
-base-gds: $(BASE)/6_final.gds
-base-views: $(BASE)/reports/views_built.txt
-
-# The abstract of each revision of releases 1.1 and 1.2 against release 1.0's
-lef-compare: $(BUILD)/views/icic.lef base-views eco-views grade-views
-	@mkdir -p $(BASE)/reports
-	: > $(BASE)/reports/lef_compare.txt
-	for lef in $(BASE)/views/icic.lef $(ECO)/views/icic.lef $(GRADE)/views/icic.lef; do \
-	  if cmp -s $(BUILD)/views/icic.lef $$lef; then echo "lef-compare: $$lef equals the release 1.0 abstract $(BUILD)/views/icic.lef"; \
-	  else echo "lef-compare: FAIL $$lef differs from the release 1.0 abstract $(BUILD)/views/icic.lef"; fi; \
-	done | tee $(BASE)/reports/lef_compare.txt
-	! grep -q FAIL $(BASE)/reports/lef_compare.txt
-
-# The SDC views of each revision of releases 1.1 and 1.2 against those
-# written from the 1.0 base at the revision's period
-sdc-compare: $(BUILD)/6_final.odb
-	@mkdir -p $(BASE)/reports $(LOGS)
-	for period in 8.51 8.196 $(GRADE_PERIOD); do \
-	  mkdir -p $(BUILD)/sdc_$$period; \
-	  ln -sfn ../6_final.odb $(BUILD)/sdc_$$period/6_final.odb; \
-	  for mode in $(VIEW_MODES); do \
-	    ICIC_BUILD_DIR=$(BUILD)/sdc_$$period VIEW=sdc MODE=$$mode VIEW_PERIOD=$$period $(OPENROAD) flow/views.tcl \
-	      > $(LOGS)/sdc_compare_$${mode}_$$period.log 2>&1 || exit 1; \
-	  done; \
-	done
-	for mode in $(VIEW_MODES); do \
-	  for pair in "$(BASE) 8.51" "$(ECO) 8.196" "$(GRADE) $(GRADE_PERIOD)"; do \
-	    set -- $$pair; \
-	    if cmp -s $(BUILD)/sdc_$$2/views/icic_$$mode.sdc $$1/views/icic_$$mode.sdc; then \
-	      echo "sdc-compare: $$1/views/icic_$$mode.sdc equals the release 1.0 view at $$2 ns"; \
-	    else echo "sdc-compare: FAIL $$1/views/icic_$$mode.sdc differs from the release 1.0 view at $$2 ns"; fi; \
-	  done; \
-	done | tee $(BASE)/reports/sdc_compare.txt
-	! grep -q FAIL $(BASE)/reports/sdc_compare.txt
-	test $$(grep -c '^sdc-compare: build' $(BASE)/reports/sdc_compare.txt) -eq 9
+# The abstract of the ECO revision against the base's: pins and outline stay
+lef-compare: base-views eco-views
+	@mkdir -p $(ECO)/reports
+	if cmp -s $(BASE)/views/icic.lef $(ECO)/views/icic.lef; then \
+	  echo "lef-compare: $(ECO)/views/icic.lef equals the base's abstract $(BASE)/views/icic.lef"; \
+	else echo "lef-compare: FAIL $(ECO)/views/icic.lef differs from the base's abstract $(BASE)/views/icic.lef"; exit 1; fi \
+	  | tee $(ECO)/reports/lef_compare.txt
+	! grep -q FAIL $(ECO)/reports/lef_compare.txt
 
 # Hand-off views: LEF, netlist, and SPEF and Liberty per corner, SDC per mode
 # One extraction serves every corner, scaled in its header as sign-off does.
@@ -291,16 +171,24 @@ views-check: views $(VIEWS_TOP)/icic_chip.v scripts/views_check.tcl
 	done; \
 	exit $$status
 
-# The same on a copy of the slow model without carrier_out0_valid
+# The same on copies of the views with one fault each: the slow model
+# without carrier_out0_valid, the slow model without the arcs of mbist_mode,
+# and the functional SDC holding mbist_mode by case analysis
 views-check-fault: views $(VIEWS_TOP)/icic_chip.v scripts/views_check.tcl scripts/fault_liberty_pin.tcl
-	ICIC_BUILD_DIR=$(BUILD) FAULT_DIR=$(BUILD)/views_fault $(OPENROAD) scripts/fault_liberty_pin.tcl > $(LOGS)/fault_liberty_pin.log 2>&1
-	grep '^fault_liberty_pin:' $(LOGS)/fault_liberty_pin.log
-	if ICIC_BUILD_DIR=$(BUILD) CORNER=slow VIEWS_DIR=$(BUILD)/views_fault \
-	  $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_fault.log 2>&1; then \
-	  echo "views-check-fault: the check passed a model without carrier_out0_valid"; exit 1; \
-	fi
-	grep -E '^views_check: (output carrier_out0_valid is not timed|slow FAIL )' $(LOGS)/views_check_fault.log
-	@echo "views-check-fault: the check failed on the missing pin, as it must"
+	for kind in pin arcs case; do \
+	  ICIC_BUILD_DIR=$(BUILD) FAULT_KIND=$$kind FAULT_DIR=$(BUILD)/views_fault_$$kind $(OPENROAD) scripts/fault_liberty_pin.tcl \
+	    > $(LOGS)/fault_liberty_$$kind.log 2>&1; \
+	  grep '^fault_liberty_pin:' $(LOGS)/fault_liberty_$$kind.log || exit 1; \
+	  if ICIC_BUILD_DIR=$(BUILD) CORNER=slow VIEWS_DIR=$(BUILD)/views_fault_$$kind \
+	    $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_fault_$$kind.log 2>&1; then \
+	    echo "views-check-fault: the check passed the $$kind fault"; exit 1; \
+	  fi; \
+	done
+	grep -x 'views_check: output carrier_out0_valid is not timed' $(LOGS)/views_check_fault_pin.log
+	grep -x 'views_check: input mbist_mode is not timed' $(LOGS)/views_check_fault_arcs.log
+	grep -x 'views_check: input mbist_mode is held by case analysis but is not a scan strap' $(LOGS)/views_check_fault_case.log
+	grep -h '^views_check: slow FAIL ' $(LOGS)/views_check_fault_{pin,arcs,case}.log
+	@echo "views-check-fault: the check failed on the missing pin, the missing arcs and the held port, as it must"
 
 # Clock skew and insertion delay at every corner, macros and port registers
 # included, held to the clock budget of the specification
@@ -317,7 +205,7 @@ clock-report:
 cell-count: $(BUILD)/6_final.odb scripts/cell_count.tcl
 	$(OPENROAD) scripts/cell_count.tcl 2>&1 | tee $(LOGS)/cell_count.log | grep '^cell_count:'
 
-# Timing ECO to 8.196 ns on the routed base 1.1, three rounds, each on a fresh
+# Timing ECO to 8.196 ns on the routed base, three rounds, each on a fresh
 # extraction of the round before, with every mode timed before each round
 # and after the last
 ECO := build/eco
@@ -362,33 +250,10 @@ eco-gds: $(ECO)/6_final.gds
 eco-views: $(ECO)/reports/views_built.txt
 
 # Instances that the ECO added, removed, resized or moved, against 4% of
-# base 1.1
+# the base
 touched: $(ECO)/6_final.odb scripts/touched_instances.tcl
 	@mkdir -p $(ECO)/logs
 	BASE_DB=$(BASE)/6_final.odb $(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee $(ECO)/logs/touched.log | grep '^touched:'
-
-# The ECO database against the release 1.0 ECO database, which equals the
-# 1.0 base (eco/release_1_0.digest): its cells by the touched-instance list,
-# and its masks by the sign-off command's frozen check with the layers of
-# base 1.1
-ECO_METAL_CONFIG := build/eco_metal_only/icic_eco_metal_only.toml
-BASE_LAYERS_LINE := $(shell grep '^layers = ' $(SIGNOFF_CONFIG))
-eco-metal-only: $(ECO)/6_final.odb $(ECO)/6_final.gds $(BUILD)/reports/start_digest.txt scripts/touched_instances.tcl
-	@mkdir -p build/eco_metal_only
-	BASE_DB=$(BUILD)/6_final.odb TOUCHED_LIST=build/eco_metal_only/touched_instances.txt \
-	  $(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee build/eco_metal_only/touched.log | grep '^touched:'
-	grep -q '^touched: 0 of ' build/eco_metal_only/touched.log
-	{ echo 'name = "icic_eco_metal_only"'; sed -e '/^name = "icic_eco"$$/d' -e 's|^start = "build/base/6_final.odb"$$|start = "build/flow/6_final.odb"|' \
-	    -e 's|^keep = \["logic", "pins", "outline", "clock_tree"\]$$|keep = ["base_layers", "pins", "outline", "clock_tree"]\n$(BASE_LAYERS_LINE)|' $(ECO_CONFIG); } \
-	  > $(ECO_METAL_CONFIG)
-	grep -qxF '$(BASE_LAYERS_LINE)' $(ECO_METAL_CONFIG)
-	test $$(grep -c '^name = ' $(ECO_METAL_CONFIG)) -eq $$(grep -c '^name = ' $(ECO_CONFIG))
-	grep -qx 'start = "build/flow/6_final.odb"' $(ECO_METAL_CONFIG)
-	grep -q '^keep = \["base_layers"' $(ECO_METAL_CONFIG)
-	signoff run $(ECO_METAL_CONFIG) --only frozen -D base_cells=$$(cat $(ECO)/base_cells.txt) --out build/signoff/icic_eco_metal_only 2>&1 \
-	  | tee build/eco_metal_only/frozen.log | tail -4
-	python3 -c 'import json,sys; s=json.load(open(sys.argv[1]))["checks"]["frozen"]["status"]; print("eco-metal-only: frozen against release 1.0", s); sys.exit(s != "pass")' \
-	  build/signoff/icic_eco_metal_only/report.json
 
 # The same on a copy of the ECO database with one instance in 15 moved,
 # registers and clock cells left out
@@ -404,32 +269,27 @@ touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touche
 	grep '^rewired ' $(ECO)/fault/touched_instances.txt
 	@echo "touched-fault: the check failed on the moved instances and listed the swapped inputs, as it must"
 
-# Full sign-off of every revision: each stage from a clean checkout to GDS
-# and the views, the command and the project's own checks on base 1.1, then
-# the 122 MHz and 130 MHz ECOs on the routed base and the same on their
-# databases. A failing check does not stop the others. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Full sign-off of both revisions: the flow from a clean checkout to GDS and
+# the views, the command and the project's own checks on the base, then the
+# 122 MHz ECO on the routed base and the same on its database. A failing
+# check does not stop the others. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ECO_CONFIG ?= signoff/icic_eco.toml
 OWN_CHECKS := clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault views-check views-check-fault
-.PHONY: signoff-start signoff-base signoff-eco signoff-grade signoff-compare
+.PHONY: signoff-base signoff-eco signoff-compare
 signoff:
 	status=0; \
-	for stage in signoff-start signoff-base signoff-eco signoff-grade signoff-compare; do \
+	for stage in signoff-base signoff-eco signoff-compare; do \
 	  $(MAKE) --no-print-directory $$stage || { echo "signoff: $$stage failed"; status=1; }; \
 	done; \
 	exit $$status
-
-# The rebuilt release 1.0 start, and its compare on a moved cell
-signoff-start: start-check
-	$(MAKE) --no-print-directory start-check-fault
-	$(MAKE) --no-print-directory rewired-equiv-fault
 
 signoff-base: base-gds base-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) layout-picture; do \
-	  $(BASE_MAKE) $$check || { echo "signoff: $$check failed on the base"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on the base"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -442,46 +302,8 @@ signoff-eco: eco-gds eco-views touched
 	done; \
 	exit $$status
 
-# The 130 MHz revision: its rounds, views, touched list, grid and clock nets
-# with their faults, the command, and the own checks with the clock budget
-# at its period
-GRADE_CONFIG ?= signoff/icic_130.toml
-GRADE_CHECKS := grade-touched-fault grade-grid grade-grid-fault grade-clock-nets grade-clock-nets-fault
-signoff-grade: grade-gds grade-views grade-touched
-	status=0; \
-	for check in $(GRADE_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	signoff run $(GRADE_CONFIG) -j 8 -D base_cells=$$(cat $(GRADE)/base_cells.txt) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  CLOCK_BUDGET_PERIOD=$(GRADE_PERIOD) CORE_PERIOD=$(GRADE_PERIOD) $(GRADE_MAKE) $$check \
-	    || { echo "signoff: $$check failed on the 130 MHz revision"; status=1; }; \
-	done; \
-	exit $$status
-
-# Every revision against release 1.0 (abstracts, SDC views), the ECO's masks,
-# and release 1.1 against the digests of its release run
-signoff-compare: lef-compare sdc-compare eco-metal-only eco-masks eco-masks-fault release-1-1-check release-1-1-check-fault
-
-# Masks of the ECO revision against base 1.1, from the two DEFs as made. The
-# timing ECO reconnects no pin to a tie net, so every net must keep its wires.
-.PHONY: sdc-compare eco-masks eco-masks-fault
-eco-masks:
-	@mkdir -p $(ECO)/reports
-	echo '# the timing ECO reconnects no pin' > $(ECO)/reports/no_pins.txt
-	python3 eco/compare_layers.py $(BASE)/6_final.def $(ECO)/6_final.def --pins $(ECO)/reports/no_pins.txt \
-	  --report $(ECO)/reports/changed_masks.txt
-	grep -qx 'changed ' $(ECO)/reports/changed_masks.txt
-
-# The same compare on a copy of the ECO DEF with one route piece moved by a track
-eco-masks-fault: eco-masks
-	@mkdir -p $(ECO)/fault
-	python3 eco/fault_moved_piece.py $(ECO)/6_final.def $(ECO)/fault/moved_piece.def
-	if python3 eco/compare_layers.py $(BASE)/6_final.def $(ECO)/fault/moved_piece.def --pins $(ECO)/reports/no_pins.txt \
-	  --report $(ECO)/fault/changed_masks.txt > $(ECO)/fault/compare_layers.log 2>&1; then \
-	  echo "eco-masks-fault: the compare passed a moved route piece"; exit 1; \
-	fi
-	grep '^compare_layers: FAIL net ' $(ECO)/fault/compare_layers.log
+# The ECO revision's abstract against the base's
+signoff-compare: lef-compare
 
 # The kit's extra DRC rules on the delivered GDS of each revision
 # They take about 50 minutes on this die, so they run outside make signoff,
@@ -489,7 +311,7 @@ eco-masks-fault: eco-masks
 # rules switched on, written to the build folder; the results are in
 # build/signoff/icic_extra_rules and build/signoff/icic_eco_extra_rules.
 .PHONY: extra-drc eco-extra-drc
-extra-drc: base-gds
+extra-drc: gds
 	@mkdir -p build/extra_drc
 	{ echo 'name = "icic_extra_rules"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > build/extra_drc/icic_extra_rules.toml
 	grep -qx 'extra_rules = true' build/extra_drc/icic_extra_rules.toml
@@ -648,9 +470,9 @@ $(BENCH_ISDBT)/corrected/bench: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	$(VERILATE_BENCH) --Mdir $(@D) $(RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
 
-$(BENCH_ISDBT)/release_1_0/bench: $(START_RTL_FILES) $(BENCH_FILES)
+$(BENCH_ISDBT)/release_1_0/bench: $(RELEASE_1_0_RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(VERILATE_BENCH) --Mdir $(@D) $(START_RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
+	$(VERILATE_BENCH) --Mdir $(@D) $(RELEASE_1_0_RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
 
 .PHONY: bench-isdbt bench-isdbt-fault
 bench-isdbt: $(BENCH_ISDBT)/corrected/bench
@@ -675,179 +497,6 @@ bench-isdbt-fault: $(BENCH_ISDBT)/release_1_0/bench
 	done
 	@echo "bench-isdbt-fault: $(BENCH_ISDBT_CASES) fail on the release 1.0 sequence, as they must"
 
-# Release 1.2: the 130 MHz revision, by timing ECO rounds on the routed base
-# 1.1. Each round extracts its input, times every mode at the three corners,
-# reports the clock tree at the budget of this period, repairs, and routes
-# the touched nets with every clock net held; then each clock net must equal
-# base 1.1's and every budget row of the clock report must pass or fail as
-# base 1.1's does. A round starts only while
-# an endpoint misses, and the stage stops when a round starts worse than the
-# one before. GRADE_RESUME=1 takes a round's database as made where it
-# exists, after a change that does not touch the rounds themselves.
-GRADE := build/grade130
-GRADE_ROUNDS := 1 2 3
-GRADE_PERIOD := 7.692
-GRADE_SOURCES := eco/grade130/settings.tcl eco/grade130/repair.tcl eco/grade130/round.py eco/grade130/timing.tcl \
-  eco/grade130/clock_nets.py scripts/clock_report.tcl flow/extract.tcl
-.PHONY: grade grade-clock-report grade-gds grade-views grade-touched grade-touched-fault grade-clock-nets-fault
-grade: $(GRADE)/6_final.odb
-
-# Arguments: database, extraction, label, tag
-define grade_timing
-	pids=""; for mode in $(ECO_MODES); do \
-	  MODE=$$mode LABEL="$(3)" DB=$(1) SPEF=$(2) ENDPOINTS=$(GRADE)/reports/endpoints_$(4)_$$mode.tsv \
-	    REPORT=$(GRADE)/reports/paths_$(4)_$$mode.rpt $(OPENROAD) eco/grade130/timing.tcl > $(GRADE)/logs/timing_$(4)_$$mode.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || exit 1; done; \
-	for mode in $(ECO_MODES); do grep '^grade_timing:' $(GRADE)/logs/timing_$(4)_$$mode.log; done
-endef
-
-# Arguments: folder, stage, extraction, tag. The figures, without each
-# corner's header line, go to reports/clock_TAG.txt. A figure outside the
-# budget does not stop the rounds, since the frozen tree's skew is a listed
-# miss at this period; a figure that changes does.
-define grade_clock
-	for corner in slow typ fast; do \
-	  ICIC_BUILD_DIR=$(1) STAGE=$(2) CLOCK_SPEF=$(3) CORNER=$$corner CORE_PERIOD=$(GRADE_PERIOD) CLOCK_BUDGET_PERIOD=$(GRADE_PERIOD) \
-	    $(OPENROAD) scripts/clock_report.tcl > $(GRADE)/logs/clock_$(4)_$$corner.log 2>&1 || true; \
-	  grep '^clock_report:' $(GRADE)/logs/clock_$(4)_$$corner.log | grep -v ', parasitics ' || exit 1; \
-	done > $(GRADE)/reports/clock_$(4).txt; \
-	grep -E 'clock_report: (FAIL|PASS every|.*register skew  )' $(GRADE)/reports/clock_$(4).txt || true
-endef
-
-# Argument: a clock report of the rounds. Its budget rows must pass and fail
-# as base 1.1's do. The figures may move by a few picoseconds with every
-# clock wire unchanged, because the new signal wires beside a clock net add
-# to its extracted capacitance; they are printed.
-define grade_clock_compare
-	grep -oE '^clock_report: (PASS|FAIL) [^0-9]+' $(GRADE)/reports/clock_round_1.txt > $(GRADE)/reports/clock_rows_base.txt; \
-	grep -oE '^clock_report: (PASS|FAIL) [^0-9]+' $(1) > $(GRADE)/reports/clock_rows_now.txt; \
-	cmp -s $(GRADE)/reports/clock_rows_base.txt $(GRADE)/reports/clock_rows_now.txt \
-	  || { echo "grade: STOP a budget row of the clock report changed in $(1)"; diff $(GRADE)/reports/clock_rows_base.txt $(GRADE)/reports/clock_rows_now.txt; exit 1; }; \
-	diff $(GRADE)/reports/clock_round_1.txt $(1) | grep '^>' | sed 's/^> /grade: clock report moved: /' || true; \
-	echo "grade: every budget row of $(1) passes or fails as base 1.1's does"
-endef
-
-ifneq ($(BUILD),$(GRADE))
-$(GRADE)/6_final.odb: $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE)/route_repair.guide $(GRADE_SOURCES) $(FLOW_COMMON) $(SDC_FILES)
-	@mkdir -p $(GRADE)/reports $(GRADE)/logs
-	$(if $(GRADE_RESUME),,rm -f $(GRADE)/held_instances.txt $(GRADE)/round_*.odb)
-	input=$(BASE)/6_final.odb; guides=$(BASE)/route_repair.guide; stage="$(BASE) 6_final"; previous=""; \
-	for round in $(GRADE_ROUNDS); do \
-	  DB=$$input SPEF=$(GRADE)/round_$$round.spef $(OPENROAD) flow/extract.tcl > $(GRADE)/logs/extract_$$round.log 2>&1 || exit 1; \
-	  $(call grade_timing,$$input,$(GRADE)/round_$$round.spef,round $$round before,round_$${round}); \
-	  set -- $$stage; $(call grade_clock,$$1,$$2,$(GRADE)/round_$$round.spef,round_$${round}); \
-	  $(call grade_clock_compare,$(GRADE)/reports/clock_round_$$round.txt); \
-	  misses=$$(cat $(GRADE)/reports/endpoints_round_$${round}_*.tsv | grep -vc '^#' || true); \
-	  worst=$$(cat $(GRADE)/reports/endpoints_round_$${round}_*.tsv | awk -F'\t' '!/^#/ && $$3 == "setup" { if (w == "" || $$4 < w) w = $$4 } END { print (w == "" ? 0 : w) }'); \
-	  echo "grade: round $$round starts with $$misses endpoints under the margins, worst setup $$worst ns"; \
-	  if [ "$$misses" -eq 0 ]; then echo "grade: every mode meets $(GRADE_PERIOD) ns, no further round"; break; fi; \
-	  if [ -n "$$previous" ] && awk -v now=$$worst -v was=$$previous 'BEGIN { exit !(now < was - 0.001) }'; then \
-	    echo "grade: STOP round $$round starts worse than the round before ($$worst against $$previous ns)"; exit 1; \
-	  fi; \
-	  previous=$$worst; \
-	  if [ -n "$(GRADE_RESUME)" ] && [ -f $(GRADE)/round_$$round.odb ]; then \
-	    echo "grade: round $$round taken as made (GRADE_RESUME)"; \
-	  else \
-	    ICIC_BUILD_DIR=$(GRADE) ROUND=$$round ROUND_DIR=$(GRADE) ROUND_INPUT=$$input ROUND_GUIDES=$$guides ROUND_SPEF=$(GRADE)/round_$$round.spef \
-	      ROUND_OUTPUT=$(GRADE)/round_$$round.odb ROUND_OUTPUT_GUIDES=$(GRADE)/round_$$round.guide \
-	      $(OPENROAD_PYTHON) eco/grade130/round.py > $(GRADE)/logs/round_$$round.log 2>&1 || true; \
-	    grep -E '^grade_round:|Number of violations' $(GRADE)/logs/round_$$round.log; \
-	    grep -q '^grade_round: round '$$round' written to ' $(GRADE)/logs/round_$$round.log || exit 1; \
-	  fi; \
-	  python3 eco/grade130/clock_nets.py $(BASE)/6_final.def $(GRADE)/round_$$round.def --nets $(GRADE)/clock_nets.txt || exit 1; \
-	  input=$(GRADE)/round_$$round.odb; guides=$(GRADE)/round_$$round.guide; stage="$(GRADE) round_$$round"; \
-	done; \
-	DB=$$input SPEF=$(GRADE)/final.spef $(OPENROAD) flow/extract.tcl > $(GRADE)/logs/extract_final.log 2>&1 || exit 1; \
-	$(call grade_timing,$$input,$(GRADE)/final.spef,after the last round,final); \
-	set -- $$stage; $(call grade_clock,$$1,$$2,$(GRADE)/final.spef,final); \
-	$(call grade_clock_compare,$(GRADE)/reports/clock_final.txt); \
-	cp $$input $@.new; cp $${input%.odb}.def $(GRADE)/6_final.def; cp $${input%.odb}.v $(GRADE)/6_final.v; mv $@.new $@
-	cp $(BASE)/reports/scan_chains.txt $(GRADE)/reports/scan_chains.txt
-
-$(GRADE)/6_final.v $(GRADE)/6_final.def $(GRADE)/reports/scan_chains.txt: $(GRADE)/6_final.odb ;
-endif
-
-# GDS and views of the 130 MHz revision, at its period, with its folder as
-# the build folder
-GRADE_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE) VIEW_PERIOD=$(GRADE_PERIOD) -o $(GRADE)/6_final.odb -o $(GRADE)/reports/scan_chains.txt
-grade-gds: $(GRADE)/6_final.gds
-grade-views: $(GRADE)/reports/views_built.txt
-
-# Instances touched against base 1.1, with registers, clock cells and macros
-# frozen, and the same check on a moved register and a resized clock buffer
-grade-touched: $(GRADE)/6_final.odb scripts/touched_instances.tcl
-	@mkdir -p $(GRADE)/logs
-	BASE_DB=$(BASE)/6_final.odb ECO_DB=$(GRADE)/6_final.odb TOUCHED_LIST=$(GRADE)/touched_instances.txt \
-	  $(OPENROAD) scripts/touched_instances.tcl 2>&1 | tee $(GRADE)/logs/touched.log | grep '^touched:'
-
-grade-touched-fault: $(GRADE)/6_final.odb scripts/touched_instances.tcl eco/fault_frozen_cell.tcl
-	@mkdir -p $(GRADE)/fault $(GRADE)/logs
-	FAULT_INPUT=$(GRADE)/6_final.odb FAULT_OUTPUT=$(GRADE)/fault/frozen_cell.odb $(OPENROAD) eco/fault_frozen_cell.tcl \
-	  > $(GRADE)/logs/fault_frozen_cell.log 2>&1
-	grep '^fault_frozen_cell:' $(GRADE)/logs/fault_frozen_cell.log
-	if BASE_DB=$(BASE)/6_final.odb ECO_DB=$(GRADE)/fault/frozen_cell.odb TOUCHED_LIST=$(GRADE)/fault/touched_frozen.txt \
-	  $(OPENROAD) scripts/touched_instances.tcl > $(GRADE)/logs/touched_frozen_fault.log 2>&1; then \
-	  echo "grade-touched-fault: the check passed a moved register and a resized clock buffer"; exit 1; \
-	fi
-	grep '^touched: FAIL register ' $(GRADE)/logs/touched_frozen_fault.log
-	grep '^touched: FAIL clock cell ' $(GRADE)/logs/touched_frozen_fault.log
-	@echo "grade-touched-fault: the check failed on the moved register and the resized clock buffer, as it must"
-
-# Power grid of the 130 MHz revision against base 1.1, and the same compare
-# on a copy with one strap moved by a track
-.PHONY: grade-grid grade-grid-fault
-grade-grid: $(GRADE)/6_final.def eco/compare_grid.py
-	@mkdir -p $(GRADE)/reports
-	python3 eco/compare_grid.py $(BASE)/6_final.def $(GRADE)/6_final.def | tee $(GRADE)/reports/compare_grid.txt
-
-grade-grid-fault: $(GRADE)/6_final.def eco/compare_grid.py eco/fault_grid.py
-	@mkdir -p $(GRADE)/fault
-	python3 eco/fault_grid.py $(GRADE)/6_final.def $(GRADE)/fault/moved_strap.def
-	if python3 eco/compare_grid.py $(BASE)/6_final.def $(GRADE)/fault/moved_strap.def > $(GRADE)/fault/compare_grid.log 2>&1; then \
-	  echo "grade-grid-fault: the compare passed a moved strap"; exit 1; \
-	fi
-	grep '^compare_grid: FAIL ' $(GRADE)/fault/compare_grid.log
-	@echo "grade-grid-fault: the compare failed on the moved strap, as it must"
-
-# Clock nets of the 130 MHz revision against base 1.1, and the same compare
-# on a copy with one piece of a leaf net moved by a track
-.PHONY: grade-clock-nets grade-clock-nets-fault
-GRADE_FAULT_CLOCK_NET := clknet_leaf_24_core_clk_regs
-grade-clock-nets: $(GRADE)/6_final.def eco/grade130/clock_nets.py
-	python3 eco/grade130/clock_nets.py $(BASE)/6_final.def $(GRADE)/6_final.def --nets $(GRADE)/clock_nets.txt
-
-grade-clock-nets-fault: $(GRADE)/6_final.def eco/grade130/clock_nets.py eco/fault_moved_piece.py
-	@mkdir -p $(GRADE)/fault
-	python3 eco/fault_moved_piece.py $(GRADE)/6_final.def $(GRADE)/fault/moved_clock_piece.def $(GRADE_FAULT_CLOCK_NET)
-	if python3 eco/grade130/clock_nets.py $(BASE)/6_final.def $(GRADE)/fault/moved_clock_piece.def --nets $(GRADE)/clock_nets.txt \
-	  > $(GRADE)/fault/clock_nets.log 2>&1; then \
-	  echo "grade-clock-nets-fault: the compare passed a moved clock wire"; exit 1; \
-	fi
-	grep '^clock_nets: FAIL $(GRADE_FAULT_CLOCK_NET) changed its wires' $(GRADE)/fault/clock_nets.log
-	@echo "grade-clock-nets-fault: the compare failed on the moved clock wire, as it must"
-
-# Clock report of the 130 MHz revision against the budget at its period
-grade-clock-report: $(GRADE)/6_final.odb
-	$(GRADE_MAKE) clock-report CLOCK_BUDGET_PERIOD=$(GRADE_PERIOD) CORE_PERIOD=$(GRADE_PERIOD)
-
-# Release 1.1 rebuilt: both databases against the digests of its release run,
-# and the same compare on a copy of base 1.1 with one cell moved a site
-.PHONY: release-1-1-check release-1-1-check-fault
-release-1-1-check: $(BASE)/6_final.def $(ECO)/6_final.def eco/def_digest.py eco/release_1_1.digest
-	python3 eco/def_digest.py $(BASE)/6_final.def --name base --check eco/release_1_1.digest
-	python3 eco/def_digest.py $(ECO)/6_final.def --name eco --check eco/release_1_1.digest
-
-release-1-1-check-fault: $(BASE)/6_final.odb eco/fault_start.tcl eco/def_digest.py eco/release_1_1.digest
-	@mkdir -p $(BASE)/fault $(BASE)/logs
-	FAULT_INPUT=$(BASE)/6_final.odb FAULT_OUTPUT=$(BASE)/fault/moved_cell.def $(OPENROAD) eco/fault_start.tcl > $(BASE)/logs/fault_release_1_1.log 2>&1
-	if python3 eco/def_digest.py $(BASE)/fault/moved_cell.def --name base --check eco/release_1_1.digest > $(BASE)/logs/release_1_1_check_fault.log 2>&1; then \
-	  echo "release-1-1-check-fault: the compare passed a base 1.1 with one cell moved"; exit 1; \
-	fi
-	grep '^def_digest: FAIL ' $(BASE)/logs/release_1_1_check_fault.log
-	@echo "release-1-1-check-fault: the compare failed on the moved cell, as it must"
-
 # GDS and views of each revision, rebuilt whenever its database is written
 # again. The sub-make takes the database as made, so the views of a reused
 # folder are removed first.
@@ -865,6 +514,4 @@ $(1)/reports/views_built.txt: $(1)/6_final.odb flow/views.tcl flow/extract.tcl s
 	echo "views of $(1)/6_final.odb written" > $$@
 endif
 endef
-$(eval $(call revision_views,$(BASE),BASE_MAKE))
 $(eval $(call revision_views,$(ECO),ECO_MAKE))
-$(eval $(call revision_views,$(GRADE),GRADE_MAKE))

@@ -12,10 +12,10 @@ set hclk_period 16.667
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Mode straps
-# Functional mode holds scan and memory self-test off.
+# Functional mode holds scan off. mbist_mode is a core_clk input whose rising
+# edge starts a self-test at any time, so it is timed, not held.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 0 [get_ports mbist_mode]
 
 # Port budgets in ns
 set budget(carrier_in) 3.3

@@ -12,10 +12,10 @@ set hclk_period 16.667
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Mode straps
-# Self-test runs at the functional clocks with scan held off.
+# Self-test runs at the functional clocks with scan held off. mbist_mode is
+# timed as in functional mode, because its edge is sampled on core_clk.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 1 [get_ports mbist_mode]
 
 # Port budgets in ns
 set budget(carrier_in) 3.3

@@ -13,11 +13,10 @@ set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $eco_period
 
-# Free the self-test strap only
+# Keep the scan straps held
 # Scan enable stays at 0 because shift runs at 40 ns, and at 8.196 ns its
 # paths to every clock gate's SCE pin would spend the touched-cell budget on
 # false misses. Shift hold is timed after each round with the other modes.
-unset_case_analysis [get_ports mbist_mode]
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
 read_extracted_parasitics $::env(ECO_SPEF)
 

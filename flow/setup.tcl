@@ -95,13 +95,12 @@ proc find_port {name} {
 }
 
 # Free the mode straps for repair
-# The mode constraints hold test_mode, scan_enable and mbist_mode by case
-# analysis, which stops the self-test controller's gated clocks in the
-# functional mode and leaves its paths and the scan paths untimed, and the
-# repair leaves constant nets alone. Every repair therefore runs with the
-# straps free, which times the paths of all three modes at once.
+# The mode constraints hold test_mode and scan_enable by case analysis, which
+# leaves the scan paths untimed in the functional modes, and the repair
+# leaves constant nets alone. Every repair therefore runs with the straps
+# free, which times the paths of all three modes at once.
 proc free_mode_straps {} {
-  unset_case_analysis [get_ports {test_mode scan_enable mbist_mode}]
+  unset_case_analysis [get_ports {test_mode scan_enable}]
 }
 
 # Legalize around the clock buffers

@@ -214,6 +214,7 @@ module icic #(
   // Input stage
   logic [1:0]  turn;
   logic [3:0]  delay_space;
+  logic        regress_busy;
   logic        flush;
   logic        car_valid;
   logic [1:0]  car_branch;
@@ -252,6 +253,7 @@ module icic #(
     .cfg_smooth_shift(cfg_smooth_shift),
     .cfg_num_p2(cfg_num_p2),
     .delay_space(delay_space),
+    .regress_busy(regress_busy),
     .turn(turn),
     .car_valid(car_valid),
     .car_branch(car_branch),
@@ -377,6 +379,7 @@ module icic #(
     .desc_num_carriers(desc_num_carriers),
     .desc_regress(desc_regress),
     .desc_fresh(desc_fresh),
+    .busy(regress_busy),
     .slot_current(slot_current),
     .slot_first_pilot(slot_first_pilot),
     .slot_rho_negative(slot_rho_negative),

@@ -94,7 +94,8 @@ module icic_cancel #(
 
   // Step the grid interval and the drain count
   // After the last round of a symbol, W empty rounds push its tail through the
-  // window unless the next symbol does it first.
+  // window until the next symbol's first round enters. That round ends the
+  // drain, because an empty round behind it would split the new symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= 3'd0;
@@ -105,7 +106,7 @@ module icic_cancel #(
     end else begin
       if (round_take) begin
         remainder <= (round_first || step) ? 3'd0 : remainder + 3'd1;
-        drain <= round_last ? 3'(W) : drain - {2'd0, drain != 3'd0};
+        drain <= round_last ? 3'(W) : 3'd0;
         if (round_first) begin
           symbol_cancel <= round_cancel;
         end

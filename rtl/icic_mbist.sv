@@ -137,7 +137,6 @@ module icic_mbist (
     end
   end
 
-  assign busy = phase != IDLE;
 
   // Track each read down the compare pipeline
   // A read is captured in the stores' own registers, compared and folded
@@ -308,8 +307,11 @@ module icic_mbist (
 
   // Report the end of a test
   // The last read reaches the signature one cycle after LEAVE ends, so done
-  // follows one cycle later too.
+  // follows one cycle later too. Busy holds until then, so that busy, done
+  // and the results change between the same two status words.
   logic leave_end;
+
+  assign busy = (phase != IDLE) || leave_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

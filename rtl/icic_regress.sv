@@ -21,6 +21,7 @@ module icic_regress (
   input  logic [12:0]            desc_num_carriers,
   input  logic                   desc_regress,
   input  logic                   desc_fresh,
+  output logic                   busy,
 
   input  logic [1:0]             slot_current,
   input  logic [2:0][6:0]        slot_first_pilot,
@@ -126,6 +127,8 @@ module icic_regress (
   assign grid_next = grid + 13'd6;
   assign sweep_end = grid_end && (grid_next > sweep_carriers - 13'd1);
   assign release_next = {1'b0, grid_next} + 14'(RELEASE_LEAD);
+
+  assign busy = input_waiting || sweep_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -96,12 +96,12 @@ proc gated_pins {pins want_gated} {
 
 # Registers that an input reaches or that reach an output
 # The test straps and scan ports are left out, since the functional mode
-# holds them constant.
+# holds them constant or leaves them unread.
 proc port_register_pins {clock} {
   set clock_pins {}
   foreach pin [register_pins $clock] { dict set clock_pins [get_full_name [$pin instance]] $pin }
   set found {}
-  set test_ports [get_ports {test_mode scan_enable mbist_mode scan_in* scan_out*}]
+  set test_ports [get_ports {test_mode scan_enable scan_in* scan_out*}]
   set inputs {}
   foreach port [all_inputs -no_clocks] { if {$port ni $test_ports} { lappend inputs $port } }
   set outputs {}

@@ -79,6 +79,9 @@ foreach name $unconstrained {
 puts "views_check: unconstrained endpoints: [lsort $unconstrained]"
 
 # Hold every port that the block uses to a timed path
+# Only the static scan straps may be held by case analysis. Every other port
+# is functional and needs an arc in the model, mbist_mode included.
+set straps {test_mode scan_enable}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -89,6 +92,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set direction [get_property $port direction]
   if {$name in $clock_ports || [dict exists $idle $name]} continue
   if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
+    if {$name ni $straps} { lappend faults "$direction $name is held by case analysis but is not a scan strap" }
     lappend constant_ports $name
     continue
   }

@@ -5,23 +5,12 @@ design = "design.json"
 # ECO's 8.196 ns with -D core_period=8.196
 [vars]
 core_period = "8.51"
-layout = "build/base/6_final"
+layout = "build/flow/6_final"
 
-# Release 1.1 base: the routed 1.0 base with the sequence tap tied by metal,
-# proved against the corrected RTL synthesized again
 [files]
-synth = "build/resynth/synth.v"
+synth = "build/flow/synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
-
-# Only the routing and cut layers of the tap fix may differ from release 1.0:
-# the cells, fill, pins, outline and clock tree stay, and so does every
-# layer named here
-[frozen]
-start = "build/flow/6_final.odb"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only fix of release 1.1: two gate pins of the reference sequence feedback move from the standard select to a tie cell's net, the wire into each is cut and one path joins them on Metal2 and Metal3"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

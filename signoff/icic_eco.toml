@@ -8,14 +8,14 @@ core_period = "8.196"
 base_cells = "56000"
 
 [files]
-synth = "build/resynth/synth.v"
+synth = "build/flow/synth.v"
 odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
-# The ECO starts from the routed base of release 1.1 and changes only the
-# logic between registers: no pin, outline or clock-tree cell moves
+# The ECO starts from the routed base and changes only the logic between
+# registers: no pin, outline or clock-tree cell moves
 [frozen]
-start = "build/base/6_final.odb"
+start = "build/flow/6_final.odb"
 keep = ["logic", "pins", "outline", "clock_tree"]
 reason = "timing ECO on the routed base revision: cells are resized, buffered, added or moved, never a register or a clock cell"
 
