@@ -79,6 +79,10 @@ CASES = {
     "isdbt_mode2": (lambda: schedule([(isdb_t(1, 0, smooth_shift=1), 5)], {0}), 0.04, 112),
     "isdbt_mode3": (lambda: schedule([(isdb_t(2, 1, smooth_shift=1), 5)], {0}), 0.03, 113),
     "short": (lambda: schedule([(isdb_t(0, 2), 3), (dvb_t2(0, 1, 3, 0), 3)], {0, 3}), 0.02, 110),
+    "restart_pattern": (lambda: schedule([(dvb_t2(0, 7, 3, 0), 5), (dvb_t2(0, 0, 1, 0), 4),
+                                          (dvb_t2(0, 6, 0, 0), 5), (isdb_t(0, 2), 4)],
+                                         {0, 5, 9, 14}), 0.02, 114),
+    "source_pause": (lambda: schedule([(dvb_t2(0, 2, 3, 1), 68)], {0, 23, 46}), 0.02, 115),
 }
 
 

@@ -44,6 +44,13 @@ module icic_tb;
   localparam int SELFTEST_MAX_CYCLES = 5260;
   localparam logic [31:0] FAULT_FREE_SIGNATURE = 32'h1176_2F11;
 
+  // Age of a status word, and the reads that follow the end of a self-test
+  localparam int STATUS_LAG_CYCLES = 12;
+  localparam int STATUS_READS_AFTER_DONE = 16;
+
+  // Carriers of the symbol after a restart that fill the skid buffers and more
+  localparam int RESTART_CARRIERS = 8;
+
   // Signature register, x^32 + x^22 + x^2 + x + 1
   localparam logic [31:0] MISR_SEED = 32'hFFFF_FFFF;
   localparam logic [31:0] MISR_TAPS = 32'h0040_0007;
@@ -224,6 +231,7 @@ module icic_tb;
   longint      taken_total [BRANCHES] = '{0, 0, 0, 0};
   bit          lockstep_check = 1'b0;
   longint      first_taken_cycle [MAX_ENTRIES];
+  longint      flowing_cycle [MAX_ENTRIES];
 
   // Misaligned flag injected into one carrier
   bit injection_armed = 1'b0;
@@ -232,6 +240,28 @@ module icic_tb;
   int injection_carrier = 0;
   int injection_branch = 2;
 
+  // Pause of every source after one carrier
+  bit pause_armed = 1'b0;
+  bit pause_running = 1'b0;
+  bit pause_hold [BRANCHES] = '{0, 0, 0, 0};
+  int pause_entry = 0;
+  int pause_carrier = 0;
+  int pause_length = 0;
+  int pause_left = 0;
+  int pause_symbol [MAX_ENTRIES];
+  int pause_position [MAX_ENTRIES];
+  int pause_cycles [MAX_ENTRIES];
+
+  // Restarts written at the end of a symbol
+  int     restart_count = 0;
+  int     restart_entry [MAX_ENTRIES];
+  longint restart_written [MAX_ENTRIES];
+  longint restart_offered [MAX_ENTRIES];
+
+  // Ends of self-tests
+  int      done_rises = 0;
+  realtime done_rise_time = 0.0;
+
   // Scoreboard
   bit  score_ignore = 1'b0;
   int  score_entry [BRANCHES] = '{0, 0, 0, 0};
@@ -239,6 +269,7 @@ module icic_tb;
   bit  score_pending [BRANCHES] = '{0, 0, 0, 0};
   int  score_resume = 0;
   int  entry_finished [MAX_ENTRIES];
+  int  entry_errors [MAX_ENTRIES];
   longint checked_carriers = 0;
 
   // Crossing bus history
@@ -414,6 +445,15 @@ module icic_tb;
 
   task automatic drive_core_inputs();
     logic [144:0] bus;
+    if (pause_running) begin
+      if (pause_left > 0) begin
+        pause_left--;
+      end else begin
+        pause_running = 1'b0;
+        for (int b = 0; b < BRANCHES; b++)
+          pause_hold[b] = 1'b0;
+      end
+    end
     for (int b = 0; b < BRANCHES; b++) begin
       if (source_mode == SOURCE_IDLE) begin
         source_valid[b] = 1'b0;
@@ -421,7 +461,7 @@ module icic_tb;
         if (source_mode == SOURCE_RANDOM) begin
           source_valid[b] = $urandom_range(99) < 70;
           source_word[b] = random_word();
-        end else if (source_entry[b] < plan_count && !source_hold[b] && $urandom_range(99) >= source_gap_percent[b]) begin
+        end else if (source_entry[b] < plan_count && !source_hold[b] && !pause_hold[b] && $urandom_range(99) >= source_gap_percent[b]) begin
           source_valid[b] = 1'b1;
           source_word[b] = offered_word(source_entry[b], source_carrier[b], b);
         end
@@ -481,12 +521,22 @@ module icic_tb;
     entry = source_entry[b];
     if (b == 0 && source_carrier[b] == 0)
       first_taken_cycle[entry] = cycle;
+    if (b == BRANCHES - 1 && source_carrier[b] == RESTART_CARRIERS - 1)
+      flowing_cycle[entry] = cycle;
     if (injection_armed && b == injection_branch && plan_kind[entry] == ENTRY_SYMBOL
         && plan_symbol[entry] == injection_symbol && source_carrier[b] == injection_carrier) begin
       note($sformatf("misaligned first flag taken on branch %0d at carrier %0d of symbol %0d", b, source_carrier[b], injection_symbol));
       injection_armed = 1'b0;
       injection_taken = 1'b1;
       expect_cut(plan_count);
+    end
+    if (pause_armed && entry == pause_entry && source_carrier[b] == pause_carrier) begin
+      pause_hold[b] = 1'b1;
+      if (b == BRANCHES - 1) begin
+        pause_armed = 1'b0;
+        pause_running = 1'b1;
+        pause_left = pause_length;
+      end
     end
     source_carrier[b]++;
     if (source_carrier[b] == plan_carriers[entry]) begin
@@ -523,8 +573,10 @@ module icic_tb;
     end
     expected = expected_word(score_entry[b], score_carrier[b], b);
     checked_carriers++;
-    if (word !== expected)
+    if (word !== expected) begin
+      entry_errors[score_entry[b]]++;
       error($sformatf("branch %0d, %s, carrier %0d: got %07h, expected %07h (frame, first, I, Q)", b, entry_name(score_entry[b]), score_carrier[b], word, expected));
+    end
     score_carrier[b]++;
     if (score_carrier[b] == plan_carriers[score_entry[b]]) begin
       entry_finished[score_entry[b]]++;
@@ -989,13 +1041,19 @@ module icic_tb;
         register_reset_rewrite(entry_of_symbol[s - 1], symbol_ctrl(s - 1), symbol_config(s - 1));
       if (changed && kind != EVENT_REGISTER_RESET) begin
         previous = entry_of_symbol[s - 1];
-        wait_sources_past(previous, plan_carriers[previous] - 200);
-        configure(symbol_ctrl(s), symbol_config(s));
+        if (test_name == "restart_pattern") begin
+          restart_after_symbol(previous, symbol_ctrl(s - 1), symbol_ctrl(s), symbol_config(s));
+        end else begin
+          wait_sources_past(previous, plan_carriers[previous] - 200);
+          configure(symbol_ctrl(s), symbol_config(s));
+        end
       end
       void'(append_symbol(s));
     end
 
     wait_drained(20_000);
+    if (test_name == "restart_pattern")
+      report_restarts();
     final_checks();
     if (selftest_run())
       status_after_register_reset();
@@ -1345,6 +1403,319 @@ module icic_tb;
   function automatic bit last_symbol_cancelled();
     return symbol_cancelled(symbol_count - 1);
   endfunction
+
+  // Restart at the end of a symbol
+  // CONFIG is written once every branch has handed over the symbol's last
+  // carrier, so the regression engine still works on its last grid points
+  // when the next symbol is offered.
+  task automatic restart_after_symbol(int previous, logic [31:0] old_ctrl, logic [31:0] ctrl, logic [31:0] configuration);
+    wait_sources_past(previous + 1, 0);
+    note($sformatf("last carrier of %s taken, writing CONFIG %08h", entry_name(previous), configuration));
+    restart_written[restart_count] = cycle;
+    if (ctrl != old_ctrl)
+      ahb_write(CTRL_ADDRESS, ctrl);
+    ahb_write(CONFIG_ADDRESS, configuration);
+    wait_configuration_idle();
+    restart_entry[restart_count] = plan_count;
+    restart_offered[restart_count] = cycle;
+    restart_count++;
+  endtask
+
+  task automatic report_restarts();
+    int entry;
+    for (int r = 0; r < restart_count; r++) begin
+      entry = restart_entry[r];
+      note($sformatf("%s offered %0d cycles after the restart was written, its first %0d carriers taken in %0d cycles",
+                     entry_name(entry), restart_offered[r] - restart_written[r], RESTART_CARRIERS, flowing_cycle[entry] - restart_offered[r]));
+      if (entry_errors[entry - 1] > 0)
+        note($sformatf("%s, the last symbol before the restart: %0d carriers differ from the model", entry_name(entry - 1), entry_errors[entry - 1]));
+    end
+  endtask
+
+  // Source pauses as each symbol's carrier 0 reaches the canceller
+  // The sweep takes one pause per cancelled symbol, the position changing
+  // fastest, and needs as many cancelled symbols as pairs. A pause of L cycles
+  // keeps the source of branch 3 from offering for L rising edges after it
+  // handed over the carrier, and the other sources from their own hand-over of
+  // that carrier to the same edge.
+  task automatic run_source_pause();
+    int first_position;
+    int last_position;
+    int shortest;
+    int longest;
+    int positions;
+    int pauses;
+    int count;
+    int failed;
+    int entry;
+    int previous;
+
+    first_position = 252;
+    last_position = 260;
+    shortest = 6;
+    longest = 12;
+    void'($value$plusargs("pause_first=%d", first_position));
+    void'($value$plusargs("pause_last=%d", last_position));
+    void'($value$plusargs("pause_shortest=%d", shortest));
+    void'($value$plusargs("pause_longest=%d", longest));
+    positions = last_position - first_position + 1;
+    pauses = positions * (longest - shortest + 1);
+    if (positions < 1 || pauses < 1 || pauses > MAX_ENTRIES)
+      abort($sformatf("pause sweep %0d to %0d, %0d to %0d cycles is empty or too long", first_position, last_position, shortest, longest));
+    for (int s = 0; s < symbol_count; s++)
+      if (symbol_event(s) != 0)
+        abort("the pause sweep needs a case without events");
+    note($sformatf("sources pause after carrier %0d to %0d of branch 3 for %0d to %0d cycles, one pause per cancelled symbol",
+                   first_position, last_position, shortest, longest));
+
+    configure(symbol_ctrl(0), symbol_config(0));
+    lockstep_check = 1'b1;
+    source_mode = SOURCE_PLAN;
+
+    // Offer the symbols and arm each pause before the sources reach it
+    count = 0;
+    for (int s = 0; s < symbol_count; s++) begin
+      if (s > 0 && (symbol_ctrl(s) != symbol_ctrl(s - 1) || symbol_config(s) != symbol_config(s - 1))) begin
+        previous = entry_of_symbol[s - 1];
+        wait_sources_past(previous, plan_carriers[previous] - 200);
+        configure(symbol_ctrl(s), symbol_config(s));
+      end
+      void'(append_symbol(s));
+      if (count < pauses && symbol_cancelled(s)) begin
+        pause_symbol[count] = s;
+        pause_position[count] = first_position + count % positions;
+        pause_cycles[count] = shortest + count / positions;
+        pause_sources_after(entry_of_symbol[s], pause_position[count], pause_cycles[count]);
+        count++;
+      end
+    end
+    if (count < pauses)
+      error($sformatf("case %s cancels %0d symbols, the sweep needs %0d", case_name, count, pauses));
+    wait_drained(20_000);
+
+    // Report the pauses that changed the output
+    failed = 0;
+    for (int i = 0; i < count; i++) begin
+      entry = entry_of_symbol[pause_symbol[i]];
+      if (entry_errors[entry] > 0) begin
+        failed++;
+        note($sformatf("pause of %0d cycles after carrier %0d of %s: %0d carriers differ from the model",
+                       pause_cycles[i], pause_position[i], entry_name(entry), entry_errors[entry]));
+      end
+    end
+    if (failed > 0)
+      error($sformatf("%0d of %0d pauses changed the output", failed, count));
+    else
+      note($sformatf("%0d pauses, every output carrier equal to the model", count));
+    final_checks();
+  endtask
+
+  task automatic pause_sources_after(int entry, int carrier, int length);
+    longint start;
+    if (source_entry[0] > entry || source_entry[0] == entry && source_carrier[0] > carrier)
+      abort($sformatf("sources already past carrier %0d of %s when the pause is armed", carrier, entry_name(entry)));
+    pause_entry = entry;
+    pause_carrier = carrier;
+    pause_length = length;
+    pause_armed = 1'b1;
+    start = cycle;
+    while (pause_armed || pause_running) begin
+      @(posedge core_clk);
+      if (cycle - start > 200_000)
+        abort($sformatf("the inputs stall before carrier %0d of %s", carrier, entry_name(entry)));
+    end
+    note($sformatf("%s: sources paused %0d cycles after carrier %0d", entry_name(entry), length, carrier));
+  endtask
+
+  // Rises of mbist_done
+  always @(posedge mbist_done) begin
+    done_rises++;
+    done_rise_time = $realtime;
+  end
+
+  // STATUS around the end of many self-tests
+  // The tests alternate between mbist_mode and CTRL.SELFTEST, and every third
+  // one follows a core reset. The two clocks are unrelated, so the random wait
+  // before each start moves the end of the test against the status transfer.
+  // A wrong word lasts about one core cycle of a status round of about 16, so
+  // it takes many tests to meet it.
+  task automatic run_selftest_status();
+    int tests;
+    int glitches;
+    tests = 128;
+    void'($value$plusargs("selftests=%d", tests));
+    note($sformatf("%0d self-tests, STATUS read in every hclk cycle until each has ended", tests));
+    configure(32'h1, DVBT2_1K);
+    glitches = 0;
+    for (int t = 0; t < tests; t++) begin
+      if (t % 3 == 2) begin
+        note($sformatf("core reset before self-test %0d", t));
+        core_reset_pulse(4);
+        wait_core_configured();
+      end
+      while (mbist_mode)
+        @(posedge core_clk);
+      repeat ($urandom_range(64, 1)) @(posedge core_clk);
+      watch_selftest(t, t % 2 == 1, glitches);
+    end
+    if (glitches > 0)
+      note($sformatf("%0d of %0d self-tests showed a finished test without its result", glitches, tests));
+    else
+      note($sformatf("%0d self-tests, SELFTEST_BUSY held until SELFTEST_DONE in each", tests));
+  endtask
+
+  task automatic release_mbist_mode(int hold, int rises);
+    if (hold == 0) begin
+      wait (done_rises > rises);
+      repeat (30) @(posedge core_clk);
+    end else begin
+      repeat (hold) @(posedge core_clk);
+    end
+    #1;
+    mbist_mode = 1'b0;
+  endtask
+
+  function automatic string from_done(int rises, realtime moment);
+    if (done_rises <= rises)
+      return "before mbist_done rose";
+    if (moment >= done_rise_time)
+      return $sformatf("%0.0f ns after mbist_done rose", moment - done_rise_time);
+    return $sformatf("%0.3f us before mbist_done rose", (done_rise_time - moment) / 1000.0);
+  endfunction
+
+  // Start one self-test and read STATUS back to back until SELFTEST_DONE,
+  // then the results and a few more status words
+  task automatic watch_selftest(int number, bit by_port, inout int glitches);
+    string       path;
+    string       trace;
+    int          rises;
+    int          reads;
+    int          after_done;
+    int          changes;
+    bit          seen_busy;
+    bit          seen_done;
+    bit          glitch;
+    bit          late;
+    bit          next_valid;
+    bit          data_valid;
+    logic [11:0] next_address;
+    logic [11:0] data_address;
+    logic [31:0] value;
+    logic [31:0] last_status;
+    logic [31:0] change_word [16];
+    realtime     change_time [16];
+    realtime     sampled;
+
+    // Start the test
+    path = by_port ? "mbist_mode" : "CTRL.SELFTEST";
+    rises = done_rises;
+    if (by_port) begin
+      @(posedge core_clk);
+      #1;
+      mbist_mode = 1'b1;
+      fork
+        release_mbist_mode(number % 4 == 1 ? 0 : $urandom_range(300, 3), rises);
+      join_none
+    end else begin
+      ahb_write(CTRL_ADDRESS, 32'h1 | SELFTEST_REQUEST);
+    end
+
+    // Read in every cycle, address phase after each rising edge
+    seen_busy = 1'b0;
+    seen_done = 1'b0;
+    glitch = 1'b0;
+    late = 1'b0;
+    reads = 0;
+    after_done = 0;
+    changes = 0;
+    last_status = 32'hFFFF_FFFF;
+    data_valid = 1'b0;
+    data_address = 12'h0;
+    next_valid = 1'b1;
+    next_address = STATUS_ADDRESS;
+    @(posedge hclk);
+    #1;
+    while (next_valid || data_valid) begin
+      hsel = next_valid;
+      htrans = next_valid ? 2'b10 : 2'b00;
+      hwrite = 1'b0;
+      haddr = next_valid ? next_address : 12'h0;
+      @(negedge hclk);
+      if (data_valid) begin
+        sampled = $realtime;
+        value = hrdata;
+        case (data_address)
+          STATUS_ADDRESS: begin
+            reads++;
+            if (value != last_status && changes < 16) begin
+              change_word[changes] = value;
+              change_time[changes] = sampled;
+              changes++;
+            end
+            last_status = value;
+            if (value[SELFTEST_BUSY]) begin
+              if (seen_done)
+                error($sformatf("self-test %0d through %s: STATUS reads %08h %s, SELFTEST_BUSY set again after SELFTEST_DONE",
+                                number, path, value, from_done(rises, sampled)));
+              if (value[SELFTEST_DONE] && seen_busy)
+                error($sformatf("self-test %0d through %s: STATUS reads %08h %s, SELFTEST_BUSY and SELFTEST_DONE together",
+                                number, path, value, from_done(rises, sampled)));
+              seen_busy = 1'b1;
+              selftest_quiet = 1'b1;
+            end else if (seen_busy && !value[SELFTEST_DONE]) begin
+              if (!glitch)
+                error($sformatf("self-test %0d through %s: STATUS reads %08h %s, SELFTEST_BUSY clear before SELFTEST_DONE is set",
+                                number, path, value, from_done(rises, sampled)));
+              glitch = 1'b1;
+            end else if (seen_busy) begin
+              seen_done = 1'b1;
+            end
+            if (value[SELFTEST_FAIL])
+              error($sformatf("self-test %0d through %s: STATUS reads %08h, SELFTEST_FAIL set with no macro fault", number, path, value));
+
+            // The status word is at most 12 hclk cycles old when the read's data phase starts
+            if (!late && done_rises > rises && !value[SELFTEST_DONE]
+                && sampled - hclk_period / 2.0 - done_rise_time > STATUS_LAG_CYCLES * hclk_period) begin
+              error($sformatf("self-test %0d through %s: STATUS reads %08h %s, older than %0d hclk cycles",
+                              number, path, value, from_done(rises, sampled), STATUS_LAG_CYCLES));
+              late = 1'b1;
+            end
+          end
+          FAILS_ADDRESS:
+            expect_value($sformatf("SELFTEST_FAILS once SELFTEST_DONE reads 1 (self-test %0d)", number), value, 32'h0);
+          SIGNATURE_ADDRESS:
+            expect_value($sformatf("SELFTEST_SIGNATURE once SELFTEST_DONE reads 1 (self-test %0d)", number), value, FAULT_FREE_SIGNATURE);
+          default: ;
+        endcase
+      end
+
+      // Choose the next read
+      data_valid = next_valid;
+      data_address = next_address;
+      if (seen_done) begin
+        next_valid = after_done < 2 + STATUS_READS_AFTER_DONE;
+        next_address = after_done == 0 ? FAILS_ADDRESS : after_done == 1 ? SIGNATURE_ADDRESS : STATUS_ADDRESS;
+        after_done++;
+      end
+      if (reads > SELFTEST_MAX_CYCLES)
+        abort($sformatf("self-test %0d through %s: STATUS %08h, SELFTEST_DONE not set", number, path, last_status));
+      @(posedge hclk);
+      #1;
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 12'h0;
+    selftest_quiet = 1'b0;
+
+    // Report the status words seen
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      error($sformatf("self-test %0d through %s: mbist_done %b, mbist_fail %b after the test", number, path, mbist_done, mbist_fail));
+    trace = "";
+    for (int i = 0; i < changes; i++)
+      trace = {trace, i == 0 ? "" : ", then ", $sformatf("%08h %s", change_word[i], from_done(rises, change_time[i]))};
+    note($sformatf("self-test %0d through %s, %0d STATUS reads: %s", number, path, reads, trace));
+    glitches += glitch;
+  endtask
 
   // Sustained traffic and the symbol period at the input
   task automatic run_workload();
@@ -1755,7 +2126,9 @@ module icic_tb;
   initial begin
     for (int e = 0; e < MAX_ENTRIES; e++) begin
       entry_finished[e] = 0;
+      entry_errors[e] = 0;
       first_taken_cycle[e] = 0;
+      flowing_cycle[e] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
     hclk_held = test_name == "resets" || test_name == "selftest_reset";
@@ -1772,7 +2145,10 @@ module icic_tb;
 
     case (test_name)
       "workload": run_workload();
-      "pilots", "frames", "guard", "config_change", "enable", "core_reset", "hreset", "selftest", "selftest_traffic", "flow_control": run_case();
+      "pilots", "frames", "guard", "config_change", "enable", "core_reset", "hreset", "selftest", "selftest_traffic", "flow_control",
+        "restart_pattern": run_case();
+      "source_pause": run_source_pause();
+      "selftest_status": run_selftest_status();
       "resets", "selftest_reset": run_resets();
       "selftest_fault": run_selftest_fault();
       default: abort($sformatf("unknown run +test=%s", test_name));
