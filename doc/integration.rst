@@ -130,6 +130,12 @@ constant, and 17 AHB-Lite inputs are not read (``haddr[1:0]``,
 ``hsize``, ``htrans[0]`` and unused bits of ``hwdata``). ``core_rst_n`` is
 bounded by set_max_delay alone.
 
+``mbist_mode`` is a core_clk input in both functional modes, with the test
+ports' budget of 40% of the period (3.404 ns at 8.51 ns, 3.278 ns at
+8.196 ns), and the models carry its setup and hold arcs. Drive it from a
+core_clk register of the chip. Only ``test_mode`` and ``scan_enable`` are
+held by case analysis in the hand-off SDC of the functional modes.
+
 Views
 -----
 
@@ -298,6 +304,12 @@ revisions. The interface description gives the details.
 Known limitations
 -----------------
 
+- The fit interpolates each stored symbol's pilots, P carriers apart, so
+  it holds only while a path delayed by tau samples keeps 2 pi tau P /
+  N_FFT small. At about 4.7 the block lowers the MER by 3 to 4.5 dB (for
+  example DVB-T2 1K PP5 with a path at 16 samples, or ISDB-T mode 1 with one
+  at 128), as the reference model does. Clear ``ENABLE`` for a channel with
+  a longer delay spread (specification, section Cancellation performance).
 - In DVB-T2, the sign of the frame's PN sequence is taken from carrier 0
   alone. A deep fade on that carrier inverts one branch's pilot history
   until the next frame.

@@ -71,7 +71,13 @@ the same ``first`` and ``frame`` flags. A carrier leaves about 256 carriers of
 its branch after it entered, or earlier once the last carrier of its symbol
 has entered. The outputs stay in lockstep too: when one sink is not ready,
 the block stops issuing to all four, and once the block is full it lowers
-``ready`` on its inputs.
+``ready`` on its inputs. Each output has a skid buffer of 3 carriers, so one
+output runs at most 3 carriers ahead of another, and after a failed check at
+most 3 carriers per branch that were already in it still leave.
+
+After a restart the block can hold ``ready`` low on the first carrier of the
+next symbol for up to about 700 cycles, while it finishes the coefficients
+of the symbol before.
 
 A symbol must arrive complete. The flags of the four carriers of one round
 must agree, ``first`` must be set exactly at carrier 0, and ``frame`` only
@@ -112,7 +118,7 @@ specification, section Symbol parameters. ``NUM_P2`` is the number of P2
 symbols at the start of each DVB-T2 frame.
 
 Writing 1 to ``CTRL.SELFTEST`` requests a self-test. The bit reads 1 until
-the request has reached the core. ``SELFTEST_FAILS`` has bits 0 to 7 for the
+the request has reached the core, unless it is written 0 before. ``SELFTEST_FAILS`` has bits 0 to 7 for the
 pilot macros of branch 0 bank 0, branch 0 bank 1, branch 1 bank 0 and so on,
 bits 8 to 11 for the coefficient macros of branches 0 to 3, and bits 12 and
 13 for the delay-line macros 0 and 1.
@@ -150,6 +156,8 @@ Where requests meet
    CTRL.SELFTEST written while a self-test runs         the request is dropped when it reaches the core
    mbist_mode rises while a self-test runs              no second test starts
    CTRL.SELFTEST written while mbist_mode is high       the request is dropped when it reaches the core
+   CTRL.SELFTEST written 0 while it reads 1             the next read gives 0, and whether the
+                                                        requested test runs is free
    configuration reaching the core near a first         applies to that symbol if it completed 16 or
    carrier                                              more cycles before it, otherwise the order is
                                                         free
@@ -164,12 +172,21 @@ Where requests meet
 Self-test ports
 ---------------
 
-A rising edge of ``mbist_mode``, sampled on core_clk, starts a self-test.
-While the test runs and while ``mbist_mode`` stays high, the datapath is held
-in reset and every carrier ``ready`` and ``valid`` is low. ``mbist_done``
-rises when a test ends and stays high until the next test starts or a core
-reset. ``mbist_fail`` is valid while ``mbist_done`` is high and is set when
-any macro failed. A test takes about 5,130 core cycles.
+A rising edge of ``mbist_mode``, sampled on core_clk, starts a self-test at
+any time, also in traffic. ``mbist_mode`` high when a core reset ends counts
+as a rising edge, so a test starts after the reset. While the test runs and
+while ``mbist_mode`` stays high, the datapath is held in reset and every
+carrier ``ready`` and ``valid`` is low. Holding the datapath clears
+``ALIGN_ERRORS``, ``PHASE_KNOWN`` and ``PRIMED``, and ``CORE_CONFIGURED``
+stays set. ``mbist_done`` rises when a test ends and stays high until the
+next test starts or a core reset. ``mbist_fail`` is valid while
+``mbist_done`` is high and is set when any macro failed. A test takes about
+5,130 core cycles.
+
+``SELFTEST_BUSY`` stays set until ``SELFTEST_DONE`` is set, and the fail
+flags and the signature are final in the status word that first shows
+``SELFTEST_DONE``. Software can therefore wait for ``SELFTEST_BUSY`` to clear
+and then read the result.
 
 Resets
 ------
@@ -178,7 +195,10 @@ Resets
 for at least 2 hclk cycles. While ``core_rst_n`` is low, and until the core
 has received a configuration after it, every ``carrier_inx_ready`` and
 ``carrier_outx_valid`` is low. Carriers inside the block are lost. The
-crossing bus keeps passing data. After a core reset each branch discards
+crossing bus keeps passing data. A core reset alone also clears the
+self-test results, so every status field of the core (``STATUS`` bits 1 to
+6, ``SELFTEST_FAILS``, ``SELFTEST_SIGNATURE`` and ``ALIGN_ERRORS``) reads 0
+from the next status word until it is set again. After a core reset each branch discards
 carriers until its next ``first``.
 
 While ``hresetn`` is low the slave keeps ``hreadyout`` high and ``hresp``

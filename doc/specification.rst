@@ -3,7 +3,8 @@ ICI canceller specification
 
 The ``icic`` block removes the first-order inter-carrier interference that a
 time-varying channel causes in the four FFT outputs of an ISDB-T/DVB-T2
-diversity demodulator. It sits between the FFTs and the channel equalizer,
+diversity demodulator, on channels whose delay spread is short against the
+FFT size divided by the pilot period (section Cancellation performance). It sits between the FFTs and the channel equalizer,
 takes one carrier per core clock cycle across the four branches in turn and
 returns every carrier, corrected, in the same order. The block is flat: one
 level, top module ``icic``, built from the units listed below, fourteen SRAM
@@ -65,7 +66,10 @@ arrive, carrier 0 being the lowest active carrier.
    5 to 7  reserved                        reserved
    ======  ======================  ======  ==================  ======
 
-A reserved code makes every symbol pass unchanged, as with ``ENABLE`` clear.
+A reserved code makes every symbol of 6,913 carriers (DVB-T2) or 5,617
+carriers (ISDB-T) pass unchanged, as with ``ENABLE`` clear, because the flag
+check then takes that length. Symbols of any other length count in
+``ALIGN_ERRORS`` and are discarded.
 DVB-T2 16K and 32K are not supported.
 
 The scattered pilots of symbol *l* lie on the carriers with
@@ -98,8 +102,8 @@ at carrier 0.
    ====  =========  ====  ====  ====  =====
 
 P is always 3 times a power of two, P = 3 * 2^n, so every interpolation
-weight below is an exact binary fraction. In ISDB-T the field ``PATTERN`` is
-ignored.
+weight below is an exact binary fraction. In ISDB-T the pattern is fixed and
+the field ``PATTERN`` selects nothing.
 
 .. table:: Guard interval factor G = round(65536 / (1 + GI)) (field ``GI``)
 
@@ -226,7 +230,9 @@ carrier:
 
 A restart is any of: the end of a core reset, the end of a self-test, a
 realignment of the branches (input stage), and a configuration transfer that
-changes ``STANDARD``, ``FFT_MODE`` or ``PATTERN``, or clears ``ENABLE``.
+changes ``STANDARD``, ``FFT_MODE`` or ``PATTERN``, or clears ``ENABLE``. A
+change of ``PATTERN`` restarts in ISDB-T too, although the field selects no
+pilots there.
 A transfer that changes these fields restarts at the next first carrier even
 when a later transfer restores the old values before it. Changes of ``GI``,
 ``SMOOTH_SHIFT`` and ``NUM_P2`` take effect at the next symbol without a
@@ -252,12 +258,25 @@ until the other three branches hold one too. The waiting branch applies
 back-pressure to its source. The block takes no carriers until the core holds
 a configuration received since its last reset.
 
+The first round of a symbol after a restart waits while the regression
+engine still works on the symbol before it, which takes up to about 700
+cycles after that symbol's last carrier. The new symbol's pilots go into the
+store slot that the engine reads as age 2 for those last grid points, and
+after a change of pattern or FFT mode they would reach the entries being
+read. Without a restart two consecutive symbols have the same N and P, and
+the new symbol reaches the first entry still read only N - 192 - 2P carriers
+in (469 at 1K with P = 96), after the engine has finished.
+
 The stage checks every round. The four carriers must agree in ``first`` and
 in ``frame``, ``first`` must be set exactly when k = 0, and ``frame`` may be
 set only with ``first``. A failed check counts in ``ALIGN_ERRORS``, discards
 every carrier of the block that has not reached an output skid buffer, and
-starts a realignment. The outputs then resume with the first symbol after
-the realignment, and the symbols that were cut short are not completed.
+starts a realignment. The carriers of the failing round are discarded too,
+even with ``first`` set, so every branch resumes at its next first carrier
+after that round. At most 3 carriers per branch that were already in an
+output skid buffer still leave. The outputs then resume with the first
+symbol after the realignment, and the symbols that were cut short are not
+completed.
 
 Pilot extractor and pilot store
 -------------------------------
@@ -281,8 +300,8 @@ branch, and holds the sign change of the frame PN sequence:
 
 The pilots of one symbol are numbered i = 0, 1, ... from first_pilot upward.
 A symbol holds n_p = floor((N - 1 - first_pilot) / P) + 1 pilots, at most 577.
-Each branch has three symbol slots (slot = history counter of the branch mod
-3), each of 580 entries at offset 0, 580 and 1160, two entries per 64-bit word
+Each branch has three symbol slots, and the slot advances by one, modulo 3,
+at every usable symbol. Each slot has 580 entries at offset 0, 580 and 1160, two entries per 64-bit word
 (I in the upper and Q in the lower 16 bits of each half, the even entry in
 bits 63:32). Words are banked by parity over the two macros of the branch
 (even words in ``k0``, odd words in ``k1``), so that any two neighbouring
@@ -404,7 +423,10 @@ Two 256x48 macros delay the carriers by 256 carriers per branch (1,024
 cycles), two carriers of one branch per word. Macro 0 holds branches 0 and 1,
 macro 1 branches 2 and 3. The canceller takes carrier k of a branch when the
 branch has 256 carriers waiting or the last carrier of k's symbol has
-entered, so the tail of a symbol drains without the next one.
+entered, so the tail of a symbol drains without the next one. After the last
+round of a symbol the canceller pushes up to W empty rounds through its
+window, and the first round of the next symbol ends them, so no empty round
+falls between two carriers of one symbol.
 
 The lead of the regression is derived from this delay. The canceller for
 carrier k needs coefficients up to grid point k + W + 5, read three to a word,
@@ -463,8 +485,9 @@ saturated to [-2048, 2047]. For a symbol with cancel clear, out = Y. The
 Output stage
 ------------
 
-Each branch has a skid buffer towards its sink. The canceller issues a
-carrier for a branch only when that branch's buffer has room for everything
+Each branch has a skid buffer of 3 carriers towards its sink, so one output
+runs at most 3 carriers ahead of another. The canceller issues a carrier for
+a branch only when that branch's buffer has room for everything
 that is already in flight towards it, and it keeps the order 0, 1, 2, 3, so a
 sink that is not ready stalls all four branches, and through the delay line
 the sources.
@@ -515,7 +538,9 @@ holds when a core reset arrives during a test: the BIST enables fall at the
 next core_clk edge and A_BIST_EN one edge later, never between edges, so the
 core reset's minimum length of 4 cycles covers both. Leaving the test is a
 restart. ``mbist_done`` rises five cycles after the last read command, in the
-cycle in which the signature and the fail flags are final.
+cycle in which the signature and the fail flags are final. ``SELFTEST_BUSY``
+stays set until that cycle, so busy, done, the fail flags and the signature
+change between the same two status words.
 
 Clocks, resets and modes
 ------------------------
@@ -538,6 +563,9 @@ covers the synchronizer and one cycle of margin for the configuration and
 status handshakes. A core reset alone clears the datapath and the core side
 of the handshakes, discards every carrier in the block and keeps carrier
 ready and valid low until the register file has sent the configuration again.
+It also clears the self-test results, so every status field of the core
+(``STATUS`` bits 1 to 6, ``SELFTEST_FAILS``, ``SELFTEST_SIGNATURE`` and
+``ALIGN_ERRORS``) reads 0 from the next status word until it is set again.
 It does not touch the crossing bus, whose two stages have no reset and keep
 passing data.
 
@@ -556,10 +584,15 @@ cycle of a handshake, leave the block in the same state as a long reset.
    ==========  =========  ===========  ==========  =============================
    mode        test_mode  scan_enable  mbist_mode  what runs
    ==========  =========  ===========  ==========  =============================
-   func        0          0            0           normal operation
+   func        0          0            timed       normal operation
    scan_shift  1          1            0           8 chains at 25 MHz
-   mbist       0          0            1           self-test at the core clock
+   mbist       0          0            timed       self-test at the core clock
    ==========  =========  ===========  ==========  =============================
+
+A rising edge of ``mbist_mode`` starts a self-test at any time, also in
+traffic, so func and mbist time it as a core_clk input with the test ports'
+budget of 40% of the period. Only ``test_mode`` and ``scan_enable`` are held
+by case analysis there.
 
 Chains 0 to 6 hold the core_clk flip-flops, balanced within 10%, and chain 7
 the hclk flip-flops. Clock gates are sg13g2_slgcp_1 cells behind the
@@ -587,6 +620,36 @@ the 1 + GI factor gains only 7.1 dB. With W = 3 the gain is 7.5 dB. These
 are the figures of release 1.1, whose pilot signs follow the standard; with
 the signs of release 1.0 the same ISDB-T signal loses 11.1 dB at W = 3
 (runs: ISDB-T pilot sequence).
+
+The fit interpolates the pilots of each stored symbol, which lie P carriers
+apart, so it holds only while a path delayed by tau samples keeps
+2 pi tau P / N_FFT small (N_FFT is the FFT size). Beyond that the fitted
+slope is wrong and the block lowers the MER, with the RTL equal to the
+reference model bit for bit. The table gives the gain on two paths that both
+change by 0.2 per FFT window, at right angles to each other, the second one
+10 dB down and inside the guard interval (W = 3, no smoothing, high SNR).
+The block gains while 2 pi tau P / N_FFT stays below about 2.4 and loses 3 to
+4.5 dB at 4.7. Clear ``ENABLE`` for a channel with a longer delay spread.
+
+.. Generated by model/delay_spread_gain.py (python3 model/delay_spread_gain.py)
+
+.. table:: Cancellation gain with a second path at tau samples
+
+   ========================  =======  ============  ==========  ==========
+   configuration             delay    2 pi tau P/N  MER in      gain
+   ========================  =======  ============  ==========  ==========
+   DVB-T2 1K PP5, GI 1/16    none     0.00          26.7 dB      +7.6 dB
+   DVB-T2 1K PP5, GI 1/16    4        1.18          27.0 dB      +7.1 dB
+   DVB-T2 1K PP5, GI 1/16    8        2.36          27.0 dB      +3.5 dB
+   DVB-T2 1K PP5, GI 1/16    16       4.71          27.0 dB      -4.5 dB
+   DVB-T2 1K PP5, GI 1/16    32       9.42          27.0 dB      -0.1 dB
+   ISDB-T mode 1, GI 1/4     none     0.00          27.8 dB      +7.4 dB
+   ISDB-T mode 1, GI 1/4     16       0.59          28.1 dB      +7.4 dB
+   ISDB-T mode 1, GI 1/4     32       1.18          28.2 dB      +7.3 dB
+   ISDB-T mode 1, GI 1/4     64       2.36          28.1 dB      +5.4 dB
+   ISDB-T mode 1, GI 1/4     128      4.71          28.1 dB      -3.1 dB
+   ISDB-T mode 1, GI 1/4     256      9.42          28.1 dB      +2.2 dB
+   ========================  =======  ============  ==========  ==========
 
 On the fading channels of the test vectors the gain is lower, 0.8 to 4.3 dB
 per case as printed by ``model/generate_cases.py``, and -0.1 dB in the case
