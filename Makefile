@@ -72,7 +72,7 @@ $(BUILD)/5_3_cts_repair.odb: $(BUILD)/5_2_macro_clock.odb flow/cts_repair.tcl $(
 # Global and detailed routing, fill and the final database
 groute: $(BUILD)/5_4_groute.odb
 route: $(BUILD)/6_1_route.odb
-post-route: $(BUILD)/6_2_post_route.odb
+post-route: $(BUILD)/6_3_electrical.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/5_4_groute.odb: $(BUILD)/5_3_cts_repair.odb flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -97,11 +97,22 @@ $(BUILD)/6_2_post_route.odb: $(BUILD)/6_1_route.odb flow/extract.tcl flow/post_r
 	@$(call POST_ROUTE_ROUND,2,6_2_post_route_1,route_repair_1,6_2_post_route_2,1,route_repair_2)
 	@$(call POST_ROUTE_ROUND,3,6_2_post_route_2,route_repair_2,6_2_post_route,0,route_repair)
 
-$(BUILD)/6_final.odb: $(BUILD)/6_2_post_route.odb flow/finish.tcl $(FLOW_COMMON)
+# One more round on a fresh extraction for the slew and capacitance misses
+# that sizing left: their nets are buffered at the driver
+$(BUILD)/6_3_electrical.odb: $(BUILD)/6_2_post_route.odb flow/extract.tcl flow/post_route_electrical.tcl $(FLOW_COMMON) $(SDC_FILES)
+	STAGE=6_2_post_route SPEF=$(BUILD)/reports/6_2_post_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_6_2_post_route.log 2>&1
+	INPUT_STAGE=6_2_post_route GUIDES=$(BUILD)/route_repair.guide SPEF=$(BUILD)/reports/6_2_post_route.spef \
+	  OUTPUT_STAGE=6_3_electrical REPAIR_GUIDES=$(BUILD)/route_electrical.guide \
+	  $(OPENROAD) flow/post_route_electrical.tcl > $(LOGS)/post_route_electrical.log 2>&1; \
+	status=$$?; grep -E '^(electrical|route|check):|Number of violations|ANT-0002' $(LOGS)/post_route_electrical.log | tail -40; \
+	exit $$status
+
+$(BUILD)/6_final.odb: $(BUILD)/6_3_electrical.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^check:'
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 $(BUILD)/route_repair.guide: $(BUILD)/6_2_post_route.odb ;
+$(BUILD)/route_electrical.guide: $(BUILD)/6_3_electrical.odb ;
 $(BUILD)/reports/scan_chains.txt: $(BUILD)/4_2_resized.odb ;
 
 # GDS from the final DEF and the kit's layouts
@@ -223,9 +234,9 @@ define eco_timing
 endef
 
 ifneq ($(BUILD),$(ECO))
-$(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_repair.guide eco/round.tcl eco/timing.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_electrical.guide eco/round.tcl eco/timing.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(ECO)/reports $(ECO)/logs
-	input=$(BASE)/6_final.odb; guides=$(BASE)/route_repair.guide; \
+	input=$(BASE)/6_final.odb; guides=$(BASE)/route_electrical.guide; \
 	for round in $(ECO_ROUNDS); do \
 	  DB=$$input SPEF=$(ECO)/round_$$round.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_$$round.log 2>&1; \
 	  $(call eco_timing,$$input,$(ECO)/round_$$round.spef,round $$round before,round_$${round}); \

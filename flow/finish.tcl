@@ -1,7 +1,7 @@
 # icic fill and final database
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage 6_2_post_route
+load_stage 6_3_electrical
 
 # Fill the empty sites, without decap cells
 filler_placement $fill_cells

@@ -1,0 +1,79 @@
+# icic electrical round on the extracted routed database
+source flow/setup.tcl
+source flow/checks.tcl
+load_stage $::env(INPUT_STAGE)
+read_guides $::env(GUIDES)
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_layer_parasitics
+set ::clock_tree_built 1
+read_constraints $repair_period
+free_mode_straps
+foreach cell $dont_use_cells { set_dont_use [get_lib_cells */$cell] }
+
+proc report_slack {when} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set electrical [regexp -all -line {VIOLATED} [utl::teeStringEnd]]
+  puts [format "electrical: %s at %.3f ns: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (slow) %.3f ns (fast), %d slew or capacitance violations" \
+    $when $::repair_period [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+    [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min] $electrical]
+}
+
+read_extracted_parasitics $::env(SPEF)
+report_slack "routed"
+
+# Buffer the long nets that sizing cannot mend
+# Gates such as xor2_1, xnor2_1, a22oi_1 and o21ai_1 have no stronger cell
+# in the kit, and after the post-route rounds some of them still drove
+# 170 to 240 fF of routed wire with up to 3.5 ns of slew at slow. The driver
+# keeps a short net to a buffer placed beside it, and the buffer takes every
+# load of the long one.
+set electrical_buffer sg13g2_buf_4
+set before [instance_snapshot]
+global_route -start_incremental
+upsize_electrical_drivers
+
+# Collect the nets first, since an insertion invalidates the timing objects
+set nets [dict create]
+foreach name [electrical_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [[[sta::sta_to_db_inst [$driver instance]] getMaster] isSequential]} continue
+  dict set nets [get_full_name $net] [list $net $driver [get_pins -of_objects $net -filter "direction == input"]]
+}
+set block [ord::get_db_block]
+set buffered 0
+dict for {name entry} $nets {
+  lassign $entry net driver loads
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  puts "electrical: [get_full_name $driver] ([[$driver_inst getMaster] getName]) drives [llength $loads] loads of $name through electrical_buffer_$buffered"
+  insert_buffer -buffer_cell $electrical_buffer -net $net -load_pins $loads \
+    -buffer_name electrical_buffer_$buffered -net_name electrical_net_$buffered
+  set buffer [$block findInst electrical_buffer_$buffered]
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "electrical: $buffered nets buffered at their drivers"
+report_slack "buffered, new wires estimated"
+
+# Size for setup and repair hold, as the post-route rounds do
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_slack "repaired, new wires estimated"
+legalize_new_cells $before
+global_connect
+route_touched_nets $before $::env(REPAIR_GUIDES)
+check_placement
+global_connect
+check_supplies
+report_design_area
+write_db $build_dir/$::env(OUTPUT_STAGE).odb
