@@ -48,17 +48,24 @@ foreach name [electrical_violators] {
   if {[llength $driver] != 1 || [[[sta::sta_to_db_inst [$driver instance]] getMaster] isSequential]} continue
   dict set nets [get_full_name $net] [list $net $driver [get_pins -of_objects $net -filter "direction == input"]]
 }
-set block [ord::get_db_block]
 set buffered 0
 dict for {name entry} $nets {
   lassign $entry net driver loads
   set driver_inst [sta::sta_to_db_inst [$driver instance]]
-  puts "electrical: [get_full_name $driver] ([[$driver_inst getMaster] getName]) drives [llength $loads] loads of $name through electrical_buffer_$buffered"
   insert_buffer -buffer_cell $electrical_buffer -net $net -load_pins $loads \
     -buffer_name electrical_buffer_$buffered -net_name electrical_net_$buffered
-  set buffer [$block findInst electrical_buffer_$buffered]
+  # A net with one load keeps the repair's own names, so find the buffer
+  # as the new driver of the first load
+  set buffer NULL
+  foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $electrical_buffer} {
+    error "electrical: no $electrical_buffer drives the loads of $name"
+  }
   $buffer setLocation {*}[$driver_inst getLocation]
   $buffer setPlacementStatus PLACED
+  puts "electrical: [get_full_name $driver] ([[$driver_inst getMaster] getName]) drives [llength $loads] loads of $name through [$buffer getName]"
   incr buffered
 }
 puts "electrical: $buffered nets buffered at their drivers"
