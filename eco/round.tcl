@@ -47,6 +47,49 @@ foreach master [[ord::get_db] getLibs] {
 remove_fillers
 set before [instance_snapshot]
 global_route -start_incremental
+
+# Take the buffer chains out of the failing paths
+# The flow's setup repair can leave a string of rebuffer cells with one
+# load each in series on a path. On the base of release 2.0, 31 of them
+# cost 3.6 ns on the path into u_normalize.half_low[10], which sizing could
+# not win back. Every run of four or more such buffers on a failing path is
+# removed, the nets that take its loads are routed again, and hold is
+# repaired below.
+set chain_buffers {}
+set chain_loads {}
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set run {}
+  foreach pin [concat [[$path_end path] pins] {{}}] {
+    set chained 0
+    if {$pin ne "" && [get_property $pin direction] eq "output"} {
+      set inst [$pin instance]
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[string match rebuffer* [get_full_name $inst]] && [string match sg13g2_buf_* [get_property $inst ref_name]]
+          && [llength $loads] == 1} {
+        lappend run [get_full_name $inst]
+        set last_load [sta::sta_to_db_pin $loads]
+        set chained 1
+      }
+    }
+    if {!$chained && $pin ne "" && [get_property $pin direction] eq "output"} {
+      if {[llength $run] >= 4} {
+        foreach name $run { if {$name ni $chain_buffers} { lappend chain_buffers $name } }
+        lappend chain_loads $last_load
+      }
+      set run {}
+    } elseif {$pin eq "" && [llength $run] >= 4} {
+      foreach name $run { if {$name ni $chain_buffers} { lappend chain_buffers $name } }
+      lappend chain_loads $last_load
+    }
+  }
+}
+# remove_buffers without a name strips every buffer, the clock tree too
+if {[llength $chain_buffers]} {
+  puts "eco: round $round removes [llength $chain_buffers] chained buffers: $chain_buffers"
+  remove_buffers {*}$chain_buffers
+  set ::rewired_nets {}
+  foreach iterm $chain_loads { lappend ::rewired_nets [[$iterm getNet] getName] }
+}
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 release_nets $held
