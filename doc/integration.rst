@@ -139,10 +139,9 @@ held by case analysis in the hand-off SDC of the functional modes.
 Views
 -----
 
-``make base-views`` writes the hand-off views of base 1.1 to
-``build/base/views``, and ``make eco-views`` those of the ECO revision to
-``build/eco/views``. (``make views`` writes those of the rebuilt 1.0 base to
-``build/flow/views``.)
+``make base-views`` writes the hand-off views of the base revision to
+``build/flow/views``, and ``make eco-views`` those of the ECO revision to
+``build/eco/views``.
 
 .. table:: Views of each revision
 
@@ -167,44 +166,6 @@ revision at 8.196 ns. Each model is written in a session of its own with
 only its corner loaded, so the fast model holds fast delays. The models are
 written without the constraints' driving cells on the inputs, so the chip's
 drivers are not counted twice.
-
-Release 1.1
------------
-
-Release 1.1 corrects the ISDB-T pilot reference sequence. The function of
-DVB-T2 is unchanged; in ISDB-T the pilot signs now follow ARIB STD-B31,
-section 3.13.1, and the canceller gains on ISDB-T signals instead of losing
-9 to 15 dB of MER (the specification, section Pilot reference sequences).
-
-Both revisions of release 1.1 are made from the routed databases of release
-1.0 by metal and vias alone. Two gate inputs in the next-state logic of the
-sequence register, ``_53268_/C`` (sg13g2_nor3_1) and ``_53269_/A1``
-(sg13g2_a21oi_1), move from ``desc_standard`` to the net of the existing
-tie-low cell ``_56290__17938``. No cell is added, removed, resized or moved,
-and the pins, the outline, the power grid and the clock tree are those of
-release 1.0.
-
-.. table:: Masks of release 1.1 against release 1.0 (eco/compare_layers.py
-   and the sign-off command's frozen check, the release 1.1 run)
-
-   =========================================  ===========================
-   layers                                     release 1.1
-   =========================================  ===========================
-   base layers: every cell and fill cell      unchanged
-   in its place
-   Metal1, Via1, Metal2, Via2, Metal3         changed (two nets)
-   Via3, Metal4, Via4, Metal5, TopVia1,       unchanged
-   TopMetal1, TopVia2, TopMetal2
-   =========================================  ===========================
-
-What the chip takes again: the GDS, the netlist (``icic.v``), the SPEF of
-each corner and the Liberty models of the revision it uses. The LEF is
-unchanged: ``icic.lef`` of both 1.1 revisions equals that of release 1.0
-byte for byte (``make lef-compare``). The constraints (``constraints/``)
-and the flow that writes the SDC views are those of release 1.0, and the
-scan chain order is release 1.0's. The SDC view of every mode equals the
-one written from the release 1.0 base at the same period, byte for byte
-(``make sdc-compare``).
 
 ECO revision
 ------------
@@ -241,48 +202,6 @@ which missed 8.196 ns by 0.624 ns, touched 7 of 55,954 instances (two
 buffers resized, four hold cells and one antenna diode added) and reached
 +0.050 ns (runs: ECO trial on the closure database).
 
-Release 1.2: the 130 MHz revision
----------------------------------
-
-Release 1.2 adds a third revision that runs core_clk at 130 MHz (7.692 ns)
-in func and mbist. It is made by ``make grade`` from the routed base 1.1 in
-up to three ECO rounds, with no RTL change, and base 1.1 and ECO 1.1 stay
-as released (``make release-1-1-check`` compares both DEFs with the
-digests of the release 1.1 run). hclk, scan shift, the port budgets in ns
-and the outline are those of release 1.1.
-
-Each round times func, mbist and scan_shift at the three corners on a
-fresh extraction, sizes and clones cells on the failing paths, moves the
-loads with slack of a register on a failing path behind a new buffer,
-repairs hold where the extraction misses the 50 ps margin, places only the
-new and resized cells and routes only their nets. During the route every
-clock net stands as blockages of its own wires, and after it every clock
-net is compared with base 1.1 (``eco/grade130/clock_nets.py``). A resized
-cell whose pin would lie under a clock wire goes back to its old cell and
-place. No register, macro, clock cell, pin or grid shape changes, so the
-outline, the pins, the power grid, the clock tree and the scan chains of
-base 1.1 hold for the 130 MHz revision.
-
-What the chip takes for the 130 MHz revision: the GDS, the netlist, the
-SPEF of each corner, the Liberty models written at 7.692 ns and the SDC
-views at 7.692 ns, all in ``build/grade130``. The LEF equals that of
-release 1.0 and 1.1 (``make lef-compare``), and the SDC view of each mode
-equals the one written from the 1.0 base at 7.692 ns (``make
-sdc-compare``). ``make grade-touched`` writes the touched list to
-``build/grade130/touched_instances.txt``.
-
-On the stage run of this work the three rounds reached the period (runs:
-130 MHz revision): setup +0.002 ns at slow in func and mbist, hold +0.056
-ns at fast and +0.061 ns in scan_shift, with every clock net equal to base
-1.1's. They touched 20 of base 1.1's 55,830 standard-cell instances
-(0.04%): 18 gates and buffers sized up and 2 ``sg13g2_buf_4`` added, which
-take the loads with slack of ``u_normalize.product[1]_reg`` and
-``turn[0]_reg``. The clock tree is base 1.1's, so its register skew at slow
-(0.390 ns) exceeds the budget derived at 7.692 ns (0.385 ns), a listed miss
-of this revision; every other figure of the clock budget holds. Use the
-130 MHz revision's Liberty models and SDC views for a chip that runs the
-core at 130 MHz.
-
 Test
 ----
 
@@ -292,8 +211,7 @@ Scan shift runs at 25 MHz on both clock pins with ``test_mode`` and
 flip-flops each, and chain 7 holds the 157 flip-flops of the hclk domain,
 so no chain crosses a clock and no lockup latch is needed. The order of
 every chain is written by the flow to ``build/flow/reports/scan_chains.txt``
-(copied to ``build/base/reports`` and ``build/eco/reports``)
-and is the same in both revisions. Each chain ends on a flip-flop with a
+(copied to ``build/eco/reports``) and is the same in both revisions. Each chain ends on a flip-flop with a
 reset, so every ``scan_out`` is known after reset in the functional mode.
 
 A memory self-test starts on a rising edge of ``mbist_mode`` or from the

@@ -616,10 +616,7 @@ linearly within the symbol (ISDB-T mode 1, c = 0.2 per FFT window, no
 smoothing, high SNR). With W = 4 the MER rises from 26.7 to 35.2 dB at GI
 1/32 and from 27.9 to 36.5 dB at GI 1/4, against 8.7 dB expected from the
 leakage left outside the window. The same GI 1/4 signal normalized without
-the 1 + GI factor gains only 7.1 dB. With W = 3 the gain is 7.5 dB. These
-are the figures of release 1.1, whose pilot signs follow the standard; with
-the signs of release 1.0 the same ISDB-T signal loses 11.1 dB at W = 3
-(runs: ISDB-T pilot sequence).
+the 1 + GI factor gains only 7.1 dB. With W = 3 the gain is 7.5 dB.
 
 The fit interpolates the pilots of each stored symbol, which lie P carriers
 apart, so it holds only while a path delayed by tau samples keeps
@@ -834,13 +831,6 @@ gives the read paths their margin and covers most of the macro hold times.
    hclk register skew          0.15 ns    0.10 ns    0.08 ns
    hclk port registers         0.25 ns    0.20 ns    0.17 ns
    ==========================  =========  =========  =========
-
-The 130 MHz revision keeps the same frozen tree, and its budget is derived
-again at its own period of 7.692 ns: register skew at most 0.385 ns at slow
-(5% of the period), scaled with the cell delays to 0.282 ns at typical and
-0.235 ns at fast. Every other figure of the table stays, since none of them
-follows the period. ``make grade-clock-report`` holds the 130 MHz revision
-to that budget.
 
 Clock-pin slew is at most 150 ps at the typical corner. ``make
 clock-report`` measures every figure of the table on the extracted routed
