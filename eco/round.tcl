@@ -53,10 +53,44 @@ global_route -start_incremental
 # load each in series on a path. On the base of release 2.0, 31 of them
 # cost 3.6 ns on the path into u_normalize.half_low[10], which sizing could
 # not win back. Every run of four or more such buffers on a failing path is
-# removed, the nets that take its loads are routed again, and hold is
-# repaired below.
-set chain_buffers {}
-set chain_loads {}
+# taken out, the nets that take its loads are routed again, and hold is
+# repaired below. The load moves to the net ahead of the run and the
+# buffers left without a load are deleted in the database, since
+# remove_buffers merged the nets inside the incremental global route and
+# stopped there (GRT-0703, no segment at the pin).
+proc db_inst {name} {
+  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+
+proc take_out_chain {names load} {
+  set first [db_inst [lindex $names 0]]
+  set last [db_inst [lindex $names end]]
+  set upstream [[$first findITerm A] getNet]
+  set old_net [[$last findITerm X] getNet]
+  lappend ::rewired_nets [$upstream getName]
+  $load disconnect
+  $load connect $upstream
+
+  # Delete the buffers that no longer drive anything
+  set removed 0
+  while {$old_net ne "NULL" && $old_net ne $upstream} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || $driver eq "NULL"} break
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr removed
+    set old_net $next_net
+  }
+  return $removed
+}
+
+set chains {}
+set chained_names {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
   set run {}
   foreach pin [concat [[$path_end path] pins] {{}}] {
@@ -71,24 +105,22 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
         set chained 1
       }
     }
-    if {!$chained && $pin ne "" && [get_property $pin direction] eq "output"} {
-      if {[llength $run] >= 4} {
-        foreach name $run { if {$name ni $chain_buffers} { lappend chain_buffers $name } }
-        lappend chain_loads $last_load
+    if {($pin eq "" || (!$chained && [get_property $pin direction] eq "output")) && [llength $run] >= 4} {
+      set shared 0
+      foreach name $run { if {$name in $chained_names} { set shared 1 } }
+      if {!$shared} {
+        lappend chains [list $run $last_load]
+        lappend chained_names {*}$run
       }
-      set run {}
-    } elseif {$pin eq "" && [llength $run] >= 4} {
-      foreach name $run { if {$name ni $chain_buffers} { lappend chain_buffers $name } }
-      lappend chain_loads $last_load
     }
+    if {$pin eq "" || (!$chained && [get_property $pin direction] eq "output")} { set run {} }
   }
 }
-# remove_buffers without a name strips every buffer, the clock tree too
-if {[llength $chain_buffers]} {
-  puts "eco: round $round removes [llength $chain_buffers] chained buffers: $chain_buffers"
-  remove_buffers {*}$chain_buffers
-  set ::rewired_nets {}
-  foreach iterm $chain_loads { lappend ::rewired_nets [[$iterm getNet] getName] }
+set ::rewired_nets {}
+foreach chain $chains {
+  lassign $chain names load
+  set removed [take_out_chain $names $load]
+  puts "eco: round $round takes [llength $names] chained buffers out ahead of [[$load getInst] getName]/[[$load getMTerm] getName], $removed deleted: $names"
 }
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin

@@ -25,6 +25,72 @@ proc report_slack {when} {
 read_extracted_parasitics $::env(SPEF)
 report_slack "routed"
 
+# Repair inside an incremental global route
+set before [instance_snapshot]
+global_route -start_incremental
+
+# Give far clock sinks a buffer of their own
+# The tree builder can put registers from both sides of a macro on one leaf
+# of a gated clock, and the routed leaf then detours round the macro. On the
+# base of release 2.0 two self-test registers 330 um from their leaf buffer
+# saw 0.26 ns of slew at slow and 0.21 ns at typical, against the clock-pin
+# limit of 0.150 ns at typical. A register or macro clock pin over 0.17 ns at
+# slow takes, with the sinks of its leaf within 60 um of it, a buffer placed
+# at their centre and driven from the leaf.
+set clock_sink_slew 0.170
+set clock_sink_reach 60.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {!([$master isSequential] || [$master isBlock])} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $clock_sink_slew} {
+      puts [format "electrical: clock pin %s/%s has %.3f ns of slew at slow" [$inst getName] [[$iterm getMTerm] getName] $slew]
+      dict lappend leaves [$net getName] $iterm
+    }
+  }
+}
+set split 0
+dict for {name far} $leaves {
+  set net [$block findNet $name]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    foreach sink $far {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      if {hypot($x - $sink_x, $y - $sink_y) <= $clock_sink_reach * $dbu} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+        break
+      }
+    }
+  }
+  insert_buffer -buffer_cell $clock_split_buffer -net [get_nets $name] -load_pins $loads \
+    -buffer_name clock_sink_buffer_$split -net_name clock_sink_net_$split
+  set buffer NULL
+  foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $clock_split_buffer} {
+    error "electrical: no $clock_split_buffer drives the far sinks of $name"
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  puts "electrical: [llength $loads] sinks of clock net $name moved behind [$buffer getName]"
+  incr split
+}
+puts "electrical: $split clock leaves split"
+
 # Buffer the long nets that sizing cannot mend
 # Gates such as xor2_1, xnor2_1, a22oi_1 and o21ai_1 have no stronger cell
 # in the kit, and after the post-route rounds some of them still drove
@@ -32,8 +98,6 @@ report_slack "routed"
 # keeps a short net to a buffer placed beside it, and the buffer takes every
 # load of the long one.
 set electrical_buffer sg13g2_buf_4
-set before [instance_snapshot]
-global_route -start_incremental
 upsize_electrical_drivers
 
 # Collect the nets first, since an insertion invalidates the timing objects
