@@ -62,18 +62,40 @@ proc db_inst {name} {
   return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
 }
 
-proc take_out_chain {names load} {
-  set first [db_inst [lindex $names 0]]
-  set last [db_inst [lindex $names end]]
-  set upstream [[$first findITerm A] getNet]
-  set old_net [[$last findITerm X] getNet]
+proc take_out_chain {names} {
+  set insts {}
+  foreach name $names { lappend insts [db_inst $name] }
+
+  # Find the ends of the run in the netlist
+  set head NULL
+  set tail NULL
+  foreach inst $insts {
+    set driver NULL
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ni $insts} { set head $inst }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 1 && [[lindex $loads 0] getInst] ni $insts} {
+      set tail $inst
+      set load [lindex $loads 0]
+    }
+  }
+  if {$head eq "NULL" || $tail eq "NULL"} { error "eco: the buffers $names form no chain" }
+
+  # Move the load ahead of the run
+  set upstream [[$head findITerm A] getNet]
+  set old_net [[$tail findITerm X] getNet]
   lappend ::rewired_nets [$upstream getName]
   $load disconnect
   $load connect $upstream
 
   # Delete the buffers that no longer drive anything
   set removed 0
-  while {$old_net ne "NULL" && $old_net ne $upstream} {
+  while {$old_net ne $upstream} {
     set driver NULL
     set loads 0
     foreach iterm [$old_net getITerms] {
@@ -86,7 +108,7 @@ proc take_out_chain {names load} {
     incr removed
     set old_net $next_net
   }
-  return $removed
+  return [list $removed "[[$load getInst] getName]/[[$load getMTerm] getName]"]
 }
 
 set chains {}
@@ -101,7 +123,6 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
       if {[string match rebuffer* [get_full_name $inst]] && [string match sg13g2_buf_* [get_property $inst ref_name]]
           && [llength $loads] == 1} {
         lappend run [get_full_name $inst]
-        set last_load [sta::sta_to_db_pin $loads]
         set chained 1
       }
     }
@@ -109,7 +130,7 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
       set shared 0
       foreach name $run { if {$name in $chained_names} { set shared 1 } }
       if {!$shared} {
-        lappend chains [list $run $last_load]
+        lappend chains $run
         lappend chained_names {*}$run
       }
     }
@@ -117,10 +138,9 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
   }
 }
 set ::rewired_nets {}
-foreach chain $chains {
-  lassign $chain names load
-  set removed [take_out_chain $names $load]
-  puts "eco: round $round takes [llength $names] chained buffers out ahead of [[$load getInst] getName]/[[$load getMTerm] getName], $removed deleted: $names"
+foreach names $chains {
+  lassign [take_out_chain $names] removed load
+  puts "eco: round $round takes a chain of [llength $names] buffers out ahead of $load, $removed deleted: $names"
 }
 set held [hold_diode_fanout_nets]
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
