@@ -29,6 +29,50 @@ report_slack "routed"
 set before [instance_snapshot]
 global_route -start_incremental
 
+# Delay the macro branch where it leads the registers too far
+# The branch is aimed on the placement estimate (flow/macro_clock.tcl). On
+# the base of release 2.0 the balance after routing made the registers
+# later, and the routed branch led them by 0.682 ns at slow, over the
+# clock budget's 0.4 to 0.6 ns. The largest delay cell that fits the excess
+# over the aim goes in front of the branch root. The aim lies above the
+# window's centre because a cell takes only about half as much off the lead
+# at the fast corner, whose window is the narrowest, and this session reads
+# the lead about 5% above the clock report, which times one corner alone.
+set macro_lead_aim 0.58
+set registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend registers $pin }
+}
+set macros [get_pins -of_objects [get_cells -hierarchical *.u_macro] -filter "is_clock == 1"]
+set arrivals {}
+foreach group [list $registers $macros] {
+  set total 0.0
+  set count 0
+  foreach pin $group {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set total [expr {$total + [$path arrival]}]
+    incr count
+  }
+  lappend arrivals [expr {$total / $count * 1e9}]
+}
+set lead [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+puts [format "electrical: macro branch leads the registers by %.3f ns at slow, %.3f ns wanted" $lead $macro_lead_aim]
+set excess [expr {$lead - $macro_lead_aim}]
+if {$excess > [lindex $routed_delay_cells 0 1] / 2} {
+  set cell [lindex $routed_delay_cells 0 0]
+  foreach entry $routed_delay_cells {
+    if {[lindex $entry 1] <= $excess} { set cell [lindex $entry 0] }
+  }
+  set macro_root [[ord::get_db_block] findInst clkbuf_macro_root]
+  set root_box [$macro_root getBBox]
+  insert_buffer -buffer_cell $cell -net [[[$macro_root findITerm A] getNet] getName] \
+    -load_pins [list [get_pins clkbuf_macro_root/A]] -buffer_name clkbuf_macro_delay_routed \
+    -location [list [expr {[$root_box xMin] / 1000.0}] [expr {[$root_box yMin] / 1000.0}]]
+  [[$macro_root findITerm A] getNet] setSigType CLOCK
+  puts "electrical: $cell in front of the macro branch root"
+}
+
 # Give far clock sinks a buffer of their own
 # The tree builder can put registers from both sides of a macro on one leaf
 # of a gated clock, and the routed leaf then detours round the macro. On the
