@@ -4,9 +4,8 @@ Design review
 The plan of the block was reviewed before design work by reviewers who had no
 part in it, and a second set of cases was worked through the plan and the
 specification later. Each finding below was shown with a failing case. The
-table gives the fix and the test or run that covers it. The status column
-says whether that test or run exists and passes at the commit named in the
-README.
+table gives the fix and the test or run that covers it. The tests and runs of
+the first three tables pass at the commit named in the README.
 
 .. list-table:: First review
    :header-rows: 1
@@ -147,6 +146,9 @@ README.
 The plan of release 1.1 (the ISDB-T pilot sequence, corrected on the routed
 databases by metal and vias alone) was reviewed in the same way against the
 requirements, the plan, the earlier findings and the implemented block.
+Release 2.0 lays both revisions out again from the mended RTL, so the
+metal-only change is no longer built. The runs of this table belong to
+release 1.1 and run at its commit, 7df3aa1.
 
 .. list-table:: Review of release 1.1
    :header-rows: 1
@@ -187,6 +189,9 @@ requirements, the plan, the earlier findings and the implemented block.
      - The plan said to fill the changed layers again, but the block has filler cells and no metal fill. The standard's whole table of 39 starting states would be an outside data set in the tests.
      - Nothing is filled again. The model test types in the two Mode 1 states and one state each of Modes 2 and 3.
      - Model test ``test_isdbt_segment_starting_values``, which fails on the 1.0 sequence (runs: ISDB-T pilot sequence).
+
+The 130 MHz revision of release 1.2 is deferred. The runs of this table
+run at commit d0e1e21.
 
 .. list-table:: Review of release 1.2
    :header-rows: 1

@@ -46,22 +46,26 @@ length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
 .. table:: Static IR drop inside the block, fed at every strap (sign-off,
-   the release 1.1 run, commit 7df3aa1)
+   the release 2.0 run, commit 9e54b1f)
 
    ========  ======  =========  =========  ===========================
    revision  rail    drop       limit      worst instance
    ========  ======  =========  =========  ===========================
-   base      VDD     0.139 %    3 %        input16033 (990.7, 1799.5)
-   base      VSS     0.116 %    3 %        hold25438 (954.4, 1803.3)
-   ECO       VDD     0.144 %    3 %        input16033 (990.7, 1799.5)
-   ECO       VSS     0.120 %    3 %        hold25438 (954.4, 1803.3)
+   base      VDD     0.076 %    3 %        clkbuf_5_16_0_core_clk_regs
+                                           (1227.6, 779.2)
+   base      VSS     0.114 %    3 %        clkbuf_leaf_4_core_clk
+                                           (872.4, 1432.2)
+   ECO       VDD     0.079 %    3 %        clkbuf_5_16_0_core_clk_regs
+                                           (1227.6, 779.2)
+   ECO       VSS     0.118 %    3 %        clkbuf_leaf_4_core_clk
+                                           (872.4, 1432.2)
    ========  ======  =========  =========  ===========================
 
 The chip's own grid adds to these figures, so the chip's share of the drop
-must leave room for the block's. The base revision draws 83.0 mW in the
+must leave room for the block's. The base revision draws 83.4 mW in the
 specification's workload at the typical corner and 8.51 ns, 32.1 mW of it
-in the clock network; the ECO revision draws 86.1 mW at 8.196 ns, 33.3 mW
-of it in the clock network.
+in the clock network. The ECO revision draws 86.6 mW at
+8.196 ns, 33.3 mW of it in the clock network.
 
 Clocks
 ------
@@ -72,32 +76,35 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, the release 1.1 run, commit 7df3aa1)
+   clock-report, the release 2.0 run, commit 9e54b1f)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
-   core_clk mean insertion             2.848 ns   1.821 ns   1.252 ns
-   core_clk register skew              0.388 ns   0.252 ns   0.170 ns
-   gated minus free branches, mean     -0.012 ns  -0.020 ns  -0.033 ns
-   core_clk port registers, skew       0.169 ns   0.123 ns   0.099 ns
-   core_clk macro clock pins, mean     2.282 ns   1.459 ns   1.007 ns
-   macro branch lead                   0.566 ns   0.362 ns   0.246 ns
-   hclk mean insertion                 0.745 ns   0.468 ns   0.303 ns
-   hclk register skew                  0.036 ns   0.023 ns   0.018 ns
+   core_clk mean insertion             2.956 ns   1.902 ns   1.315 ns
+   core_clk register skew              0.304 ns   0.200 ns   0.194 ns
+   gated minus free branches, mean     0.003 ns   -0.026 ns  -0.047 ns
+   core_clk port registers, skew       0.143 ns   0.092 ns   0.063 ns
+   core_clk macro clock pins, mean     2.393 ns   1.534 ns   1.060 ns
+   macro branch lead                   0.563 ns   0.368 ns   0.255 ns
+   hclk mean insertion                 0.709 ns   0.443 ns   0.286 ns
+   hclk register skew                  0.012 ns   0.011 ns   0.011 ns
    ==================================  =========  =========  =========
 
 Every figure lies inside the specification's clock budget. The worst
-clock-pin slew is 145.4 ps at the typical corner (limit 150 ps), and the
-sign-off command's port-register skew is 0.173 ns at slow. The 14 macros
+clock-pin slew is 127.6 ps at the typical corner (limit 150 ps), and the
+sign-off command's port-register skew is 0.096 ns at slow. The 14 macros
 hang on a branch of their own that arrives earlier than the registers, which
 widens the macro read paths and covers most of the hold time at the macro
 inputs. After detailed routing the flow balances the gated and free
 branches once more on the extraction (hoisting late subtrees up their own
 clock paths and putting delay cells in front of early ones), so the tree
-holds 81 delay cells more (``clkbuf_route1_delay_*`` and
-``clkbuf_route2_delay_*``) and 8 buffers fewer than the tree stage left:
-2,456 clock buffers against 2,383.
+holds 53 delay cells more (``clkbuf_route1_delay_*`` and
+``clkbuf_route2_delay_*``) and 3 buffers fewer than the tree stage left.
+The last round after routing puts one more delay cell in front of the macro
+branch (``clkbuf_macro_delay_routed``), so that its lead falls inside the
+budget, and gives two registers of a leaf that detours round a macro a
+buffer of their own (``clock_sink_buffer_*``).
 
 Port timing
 -----------
@@ -115,14 +122,14 @@ one-instance top and times it against the hand-off SDC of the functional
 mode.
 
 .. table:: Port slack of the base revision's black box in the functional
-   mode at 8.51 ns (make views-check, the release 1.1 run, commit 7df3aa1)
+   mode at 8.51 ns (make views-check, the release 2.0 run, commit 9e54b1f)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
    ======  ==========  ==========  ================
-   slow    +1.333 ns   +0.732 ns   601 of 620
-   typ     +2.549 ns   +0.421 ns   601 of 620
-   fast    +3.162 ns   +0.255 ns   601 of 620
+   slow    +1.115 ns   +0.682 ns   602 of 621
+   typ     +2.515 ns   +0.395 ns   602 of 621
+   fast    +3.258 ns   +0.217 ns   602 of 621
    ======  ==========  ==========  ================
 
 Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
@@ -170,37 +177,28 @@ drivers are not counted twice.
 ECO revision
 ------------
 
-The ECO revision is made by ``make eco`` from the routed base in up to
-three rounds at 8.196 ns. Each round times func, mbist and scan_shift at the
-three corners on a fresh extraction, sizes cells on the failing paths, adds
+The ECO revision is made by ``make eco`` from the routed base in three
+rounds at 8.196 ns. Each round times func, mbist and scan_shift at the
+three corners on a fresh extraction, takes chains of four or more
+single-load buffers out of the failing paths, sizes cells on them, adds
 hold cells where needed, places only the new and resized cells and routes
-only their nets. No register, clock cell, pin or grid shape moves, so the
-outline, the pins, the power grid, the clock tree and the scan chains of the
-base hold for the ECO revision too.
+only their nets. No register, clock cell, pin or grid shape changes, so the
+outline, the pins, the power grid, the clock tree and the scan chains of
+the base hold for the ECO revision too.
 
 ``make touched`` writes the list of standard-cell instances that the ECO
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
 counts them against the base, fill cells left out.
 
-In release 1.1 the ECO rounds start from base 1.1 and its routing guides
-(``build/base``), and the ECO revision is signed off against base 1.1 as
-its frozen start. On the release 1.1 run (commit 7df3aa1) base 1.1 already
-met 8.196 ns in every mode and corner (setup +0.147 ns at slow in func and
-mbist, hold +0.056 ns at fast), because the flow repairs the base at the
-ECO's period. Each of the three ECO rounds timed every mode, repaired,
-filled again and wrote its own database, and none changed a cell, so the
-ECO revision's database holds the base's cells: 0 of 55,830 standard-cell
-instances touched, and the list is empty. Its shapes equal those of base
-1.1 on every layer, and against the release 1.0 ECO database it keeps every
-cell and the masks from Via3 up (``make eco-metal-only``). The ECO revision
-differs from the base in its constraints and models, which are written at
-8.196 ns. Use the ECO revision's Liberty models for a chip that runs the
-core at 122 MHz.
-
-An earlier trial of the ECO on the routed database of commit d57810d,
-which missed 8.196 ns by 0.624 ns, touched 7 of 55,954 instances (two
-buffers resized, four hold cells and one antenna diode added) and reached
-+0.050 ns (runs: ECO trial on the closure database).
+On the release 2.0 run (commit 9e54b1f) the routed base missed 8.196 ns
+by 0.197 ns at slow on a path through 31 single-load buffers of the
+placement's setup repair. The first round took that chain out and added 3
+hold cells, and the revision met 8.196 ns in every mode and corner (setup
++0.035 ns at slow in func and mbist, hold +0.052 ns at fast). The ECO
+touched 34 of the base's 56,294 standard-cell instances (0.06%), none of
+them a register, a clock cell, a clock load or a macro. The second and
+third rounds found nothing to change. Use the ECO revision's Liberty models and SDC views for a
+chip that runs the core at 122 MHz.
 
 Test
 ----

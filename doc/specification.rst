@@ -777,9 +777,9 @@ The logic area has no Metal5 straps. Metal5 runs east to west like the
 rails, so straps on it would meet the rails only through the same via
 stacks that the TopMetal1 straps already have, and they would sit in the way
 of those stacks. The static drop is far inside the limit of 3% per rail
-without them: 0.139% on VDD and 0.116% on VSS in the base revision, and
-0.144% and 0.120% in the ECO revision (sign-off, release run of commit
-ca18eb9). TopMetal2 is left to the chip. Signals are routed on Metal1 to
+without them: 0.076% on VDD and 0.114% on VSS in the base revision, and
+0.079% and 0.118% in the ECO revision (sign-off, release 2.0 run, commit
+9e54b1f). TopMetal2 is left to the chip. Signals are routed on Metal1 to
 Metal5.
 
 Clocking and margins
@@ -840,7 +840,11 @@ gated and free branches on the placement estimate, which misses the routed
 wires into the clock gates and along the tree builder's delay chains, so the
 first two repair rounds after routing balance them again on the extraction:
 late subtrees take their clock from a buffer further up their own path, and
-early ones get a delay cell in front (runs: clock tree).
+early ones get a delay cell in front (runs: clock tree). The macro branch
+is aimed on the placement estimate too, and the round after them measures
+its lead on the extraction and puts a delay cell in front of the branch
+root where the lead exceeds 0.58 ns at slow in that session (runs: release
+2.0).
 
 A small tree serves hclk in the west of the center band, next to the
 register file. The two clocks are crossed only through the handshakes of the

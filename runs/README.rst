@@ -39,6 +39,11 @@ ECO trial, 7.95 ns, 6925f13     ECO rounds        +0.192      0.00          +0.0
 130 MHz round 1, 4ab6c21        ECO round         -0.040      -0.07         +0.056        0         0      2,985,017
 130 MHz round 2, 4ab6c21        ECO round         -0.010      -0.01         +0.056        0         0      2,985,020
 130 MHz round 3, 4ab6c21        ECO round         +0.002      0.00          +0.056        0         0      2,985,040
+2.0 first base at 8.196 ns      timing            -0.197      -0.28         +0.053        0         0      n/a
+2.0 base, commit e5b539d        sign-off          +0.117      0.00          +0.053        0         0      2,990,612
+2.0 base e5b539d, ECO           sign-off          +0.035      0.00          +0.053        0         0      2,990,383
+release 2.0, commit 9e54b1f     sign-off          +0.117      0.00          +0.042        0         0      2,990,717
+release 2.0 at 8.196 ns (ECO)   sign-off          +0.035      0.00          +0.052        0         0      2,990,538
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -57,11 +62,17 @@ base 1.1 and its ECO revision, made by the metal-only fix from the rebuilt
 in the same clone and gave the same databases and figures. The two ECO trials ran the rounds on a copy of base 1.1 at
 7.95 ns (runs: ECO trial on the closure database, Trials on base 1.1); their
 figures are the rounds' own timing on the extraction, and their DRC column
-is the router's count.
+is the router's count. The rows of release 2.0 are laid out from the mended
+RTL (runs: release 2.0). The first base of release 2.0 failed the
+sign-off's clock-pin slew; its row gives the ECO rounds' timing at
+8.196 ns on its extraction. The base of commit e5b539d passed the sign-off
+command but missed the clock budget's macro branch lead (0.682 ns at slow
+against at most 0.6 ns); commit 9e54b1f mends it.
 
 Records
 -------
 
+- Release 2.0: three RTL faults and the timing of mbist_mode
 - Release 1.1: metal-only fix of the pilot sequence tap
 - ISDB-T pilot reference sequence
 - Closure runs after the self-test change
