@@ -113,6 +113,12 @@ and the hand-off views with their read-back check.
 
 Open:
 
+- The release 2.0 run was made in two clones with the same inputs
+  (section Targets and results), not as one `make signoff` from a clean
+  checkout of commit 9e54b1f.
+- The clock report passes with little room in two figures: the gated minus
+  free branch mean at fast is -0.047 ns against +-0.06 ns, and the macro
+  branch lead at fast 0.255 ns against at least 0.20 ns.
 - The testbench leaves one mutant uncaught: `queue_push` held at 1 in the
   completion flags of the delay line's symbol queue. It can only change the
   flag of a second queued symbol, and the queue never holds two symbols
