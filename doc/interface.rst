@@ -75,10 +75,6 @@ the block stops issuing to all four, and once the block is full it lowers
 output runs at most 3 carriers ahead of another, and after a failed check at
 most 3 carriers per branch that were already in it still leave.
 
-After a restart the block can hold ``ready`` low on the first carrier of the
-next symbol for up to about 700 cycles, while it finishes the coefficients
-of the symbol before.
-
 A symbol must arrive complete. The flags of the four carriers of one round
 must agree, ``first`` must be set exactly at carrier 0, and ``frame`` only
 with ``first``. A violation counts in ``ALIGN_ERRORS`` and realigns the

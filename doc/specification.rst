@@ -258,14 +258,11 @@ until the other three branches hold one too. The waiting branch applies
 back-pressure to its source. The block takes no carriers until the core holds
 a configuration received since its last reset.
 
-The first round of a symbol after a restart waits while the regression
-engine still works on the symbol before it, which takes up to about 700
-cycles after that symbol's last carrier. The new symbol's pilots go into the
-store slot that the engine reads as age 2 for those last grid points, and
-after a change of pattern or FFT mode they would reach the entries being
-read. Without a restart two consecutive symbols have the same N and P, and
-the new symbol reaches the first entry still read only N - 192 - 2P carriers
-in (469 at 1K with P = 96), after the engine has finished.
+With every source valid, the first round of a symbol follows the last round
+of the symbol before in the next cycle, after a restart too. The pilot store
+keeps a new symbol's pilots apart from those that the regression engine still
+reads for the symbol before (see Pilot extractor and pilot store), so the
+stage never waits at a symbol boundary.
 
 The stage checks every round. The four carriers must agree in ``first`` and
 in ``frame``, ``first`` must be set exactly when k = 0, and ``frame`` may be
@@ -300,15 +297,23 @@ branch, and holds the sign change of the frame PN sequence:
 
 The pilots of one symbol are numbered i = 0, 1, ... from first_pilot upward.
 A symbol holds n_p = floor((N - 1 - first_pilot) / P) + 1 pilots, at most 577.
-Each branch has three symbol slots, and the slot advances by one, modulo 3,
-at every usable symbol. Each slot has 580 entries at offset 0, 580 and 1160, two entries per 64-bit word
-(I in the upper and Q in the lower 16 bits of each half, the even entry in
-bits 63:32). Words are banked by parity over the two macros of the branch
+The store of each branch is a ring of 2048 entries, two entries per 64-bit
+word (I in the upper and Q in the lower 16 bits of each half, the even entry
+in bits 63:32). Words are banked by parity over the two macros of the branch
 (even words in ``k0``, odd words in ``k1``), so that any two neighbouring
-entries can be read in one cycle. Each pilot is written into its half word as
-it arrives, with the bit mask guarding the other half, so a pilot is stored
-within a few cycles of its carrier. A store slot keeps first_pilot and n_p of
-its symbol.
+entries can be read in one cycle, entry 2047 with entry 0 too. Each pilot is
+written into its half word as it arrives, with the bit mask guarding the other
+half, so a pilot is stored within a few cycles of its carrier.
+
+The pilots of a usable symbol take the n_p entries that follow the last pilot
+of the usable symbol before, modulo 2048. Three symbol slots, which advance by
+one, modulo 3, at every usable symbol, keep the base entry, first_pilot and
+rho of the last three symbols. These take at most 3 x 577 = 1,731 entries,
+which leaves at least 317 free entries above the newest symbol. The regression
+engine reads the oldest symbol for the last grid points of the symbol before
+for up to about 700 cycles, or 175 carriers, after that symbol's last carrier.
+A new symbol writes at most 15 pilots per branch in that time, all into free
+entries, whatever the FFT size and pilot period before and after a restart.
 
 Regression engine
 -----------------
@@ -693,7 +698,7 @@ Units
    ===========================  ===============================  =====================================
    instances                    macro                            contents per branch
    ===========================  ===============================  =====================================
-   u_pilot_ram_b{0..3}_k{0,1}   RM_IHPSG13_1P_512x64_c2_bm_bist  3 x 580 pilot estimates of 2048 places
+   u_pilot_ram_b{0..3}_k{0,1}   RM_IHPSG13_1P_512x64_c2_bm_bist  ring of 2,048 pilot estimates
    u_coef_ram_b{0..3}           RM_IHPSG13_1P_512x64_c2_bm_bist  1,153 grid points in 385 of 512 words
    u_delay_ram_{0,1}            RM_IHPSG13_1P_256x48_c2_bm_bist  256 carriers, for two branches each
    ===========================  ===============================  =====================================

@@ -18,8 +18,7 @@ module icic_input_p2 (
   input logic [2:0]       cfg_smooth_shift,
   input logic [7:0]       cfg_num_p2,
 
-  input logic [3:0]       delay_space,
-  input logic             regress_busy
+  input logic [3:0]       delay_space
 );
 
   // Collect the outputs of each copy
@@ -46,7 +45,6 @@ module icic_input_p2 (
     .cfg_smooth_shift(cfg_smooth_shift),
     .cfg_num_p2(cfg_num_p2),
     .delay_space(delay_space),
-    .regress_busy(regress_busy),
     .turn(original_out[5:4]),
     .car_valid(original_out[6]),
     .car_branch(original_out[8:7]),
@@ -90,7 +88,6 @@ module icic_input_p2 (
     .cfg_smooth_shift(cfg_smooth_shift),
     .cfg_num_p2(cfg_num_p2),
     .delay_space(delay_space),
-    .regress_busy(regress_busy),
     .turn(mutant_out[5:4]),
     .car_valid(mutant_out[6]),
     .car_branch(mutant_out[8:7]),

@@ -214,7 +214,6 @@ module icic #(
   // Input stage
   logic [1:0]  turn;
   logic [3:0]  delay_space;
-  logic        regress_busy;
   logic        flush;
   logic        car_valid;
   logic [1:0]  car_branch;
@@ -253,7 +252,6 @@ module icic #(
     .cfg_smooth_shift(cfg_smooth_shift),
     .cfg_num_p2(cfg_num_p2),
     .delay_space(delay_space),
-    .regress_busy(regress_busy),
     .turn(turn),
     .car_valid(car_valid),
     .car_branch(car_branch),
@@ -287,6 +285,7 @@ module icic #(
   logic [12:0]      pilot_write_real;
   logic [12:0]      pilot_write_imag;
   logic [1:0]       slot_current;
+  logic [2:0][10:0] slot_base;
   logic [2:0][6:0]  slot_first_pilot;
   logic [2:0][3:0]  slot_rho_negative;
   logic             pilot_read_valid;
@@ -318,6 +317,7 @@ module icic #(
     .pilot_write_real(pilot_write_real),
     .pilot_write_imag(pilot_write_imag),
     .slot_current(slot_current),
+    .slot_base(slot_base),
     .slot_first_pilot(slot_first_pilot),
     .slot_rho_negative(slot_rho_negative)
   );
@@ -379,8 +379,8 @@ module icic #(
     .desc_num_carriers(desc_num_carriers),
     .desc_regress(desc_regress),
     .desc_fresh(desc_fresh),
-    .busy(regress_busy),
     .slot_current(slot_current),
+    .slot_base(slot_base),
     .slot_first_pilot(slot_first_pilot),
     .slot_rho_negative(slot_rho_negative),
     .pilot_read_valid(pilot_read_valid),

@@ -20,7 +20,6 @@ module icic_input (
   input  logic [7:0]       cfg_num_p2,
 
   input  logic [3:0]       delay_space,
-  input  logic             regress_busy,
   output logic [1:0]       turn,
 
   output logic             car_valid,
@@ -127,12 +126,11 @@ module icic_input (
   logic [25:0] head;
   logic        candidate;
   logic        symbol_start;
-  logic        restart_hold;
   logic        check_fail;
   logic        all_first;
 
   assign head = entry_head[turn];
-  assign candidate = aligned && turn == expected && head_valid[turn] && delay_space[turn] && !restart_hold;
+  assign candidate = aligned && turn == expected && head_valid[turn] && delay_space[turn];
   assign symbol_start = turn == 2'd0 && index == 13'd0;
   assign all_first = &(head_valid & head_first & ~drop);
 
@@ -234,12 +232,6 @@ module icic_input (
   assign config_changed = cfg_standard != prev_standard || cfg_fft_mode != prev_fft_mode
                           || cfg_pattern != prev_pattern || (prev_enable && !cfg_enable);
   assign restart = restart_pending || config_changed;
-
-  // Hold the first round after a restart while the regression engine works
-  // on an earlier symbol. The new symbol's pilots go into the slot that the
-  // engine still reads as age 2, and after a change of pattern or size they
-  // would reach the entries of its last grid points first.
-  assign restart_hold = symbol_start && restart && regress_busy;
 
   always_ff @(posedge clk) begin
     prev_enable <= cfg_enable;

@@ -28,6 +28,7 @@ module icic_pilot (
   output logic [12:0]      pilot_write_imag,
 
   output logic [1:0]       slot_current,
+  output logic [2:0][10:0] slot_base,
   output logic [2:0][6:0]  slot_first_pilot,
   output logic [2:0][3:0]  slot_rho_negative
 );
@@ -35,7 +36,6 @@ module icic_pilot (
   localparam logic [10:0] SEQUENCE_START = 11'h7FF;
   // DVB-T2 8K normal carriers start 48 carriers into the extended-band sequence
   localparam logic [10:0] SEQUENCE_START_8K_NORMAL = 11'h37F;
-  localparam logic [10:0] SLOT_SIZE = 11'd580;
 
   logic        round_end;
   logic        symbol_start;
@@ -46,9 +46,7 @@ module icic_pilot (
   logic [10:0] sequence_used;
   logic        sequence_feedback;
   logic [1:0]  slot_advanced;
-  logic [1:0]  symbol_slot;
   logic [10:0] entry;
-  logic [10:0] entry_used;
   logic        is_pilot;
   logic [11:0] carrier_real;
   logic [11:0] carrier_imag;
@@ -121,7 +119,6 @@ module icic_pilot (
 
   // Advance the symbol slot at the end of the first round
   assign slot_advanced = (slot_current == 2'd2) ? 2'd0 : slot_current + 2'd1;
-  assign symbol_slot = car_first ? slot_advanced : slot_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,27 +131,21 @@ module icic_pilot (
   always_ff @(posedge clk) begin
     if (symbol_start) begin
       slot_first_pilot[slot_advanced] <= desc_first_pilot;
+      slot_base[slot_advanced] <= entry;
     end
   end
 
-  // Number the pilots of the symbol from the base of its slot
-  always_comb begin
-    if (!car_first) begin
-      entry_used = entry;
-    end else begin
-      case (symbol_slot)
-        2'd0: entry_used = 11'd0;
-        2'd1: entry_used = SLOT_SIZE;
-        default: entry_used = 2 * SLOT_SIZE;
-      endcase
-    end
-  end
-
+  // Number the pilots on from the last symbol's, modulo 2048
+  // The store is a ring, so the first pilots of a symbol land in the free
+  // entries above the three stored symbols and never in those that the
+  // engine still reads for the symbol before, whatever the sizes and periods.
   assign is_pilot = desc_usable && (position_used == desc_first_pilot);
 
-  always_ff @(posedge clk) begin
-    if (round_end) begin
-      entry <= is_pilot ? entry_used + 11'd1 : entry_used;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= 11'd0;
+    end else if (round_end && is_pilot) begin
+      entry <= entry + 11'd1;
     end
   end
 
@@ -173,7 +164,7 @@ module icic_pilot (
   always_ff @(posedge clk) begin
     if (car_valid && is_pilot) begin
       pilot_write_branch <= car_branch;
-      pilot_write_entry <= entry_used;
+      pilot_write_entry <= entry;
       if (sequence_used[0]) begin
         pilot_write_real <= -{carrier_real[11], carrier_real};
         pilot_write_imag <= -{carrier_imag[11], carrier_imag};

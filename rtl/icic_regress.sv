@@ -21,9 +21,9 @@ module icic_regress (
   input  logic [12:0]            desc_num_carriers,
   input  logic                   desc_regress,
   input  logic                   desc_fresh,
-  output logic                   busy,
 
   input  logic [1:0]             slot_current,
+  input  logic [2:0][10:0]       slot_base,
   input  logic [2:0][6:0]        slot_first_pilot,
   input  logic [2:0][3:0]        slot_rho_negative,
 
@@ -49,7 +49,6 @@ module icic_regress (
 );
 
   localparam int RELEASE_LEAD = 192;
-  localparam logic [10:0] SLOT_SIZE = 11'd580;
 
   // Count frames of five cycles and issue grid points only in phase 0
   logic [2:0] phase;
@@ -127,8 +126,6 @@ module icic_regress (
   assign grid_next = grid + 13'd6;
   assign sweep_end = grid_end && (grid_next > sweep_carriers - 13'd1);
   assign release_next = {1'b0, grid_next} + 14'(RELEASE_LEAD);
-
-  assign busy = input_waiting || sweep_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,14 +252,7 @@ module icic_regress (
       endcase
     end
 
-    always_comb begin
-      case (slot)
-        2'd0: entry_start = 11'd0;
-        2'd1: entry_start = SLOT_SIZE;
-        default: entry_start = 2 * SLOT_SIZE;
-      endcase
-    end
-
+    assign entry_start = slot_base[slot];
     assign first_pilot = slot_first_pilot[slot];
     assign first_third = 5'(first_pilot / 7'd3);
     assign weight_start = 8'd0 - ({3'd0, first_third} << (2'd3 - sweep_period));
