@@ -509,47 +509,52 @@ bench-isdbt-fault: $(BENCH_ISDBT)/release_1_0/bench
 	@echo "bench-isdbt-fault: $(BENCH_ISDBT_CASES) fail on the release 1.0 sequence, as they must"
 
 # Runs from the specification that the sign-off bench has no room for: a
-# restart to a denser pilot pattern right after a symbol, source pauses as a
-# symbol's carrier 0 reaches the canceller, and STATUS around the end of a
-# self-test. The fault build takes the RTL from BENCH_EXTRA_FAULT_RTL, by
-# default the release 1.1 RTL, and every run must fail there with its own
-# failure line.
+# restart to a denser pilot pattern right after a symbol, the symbol period
+# across a restart, source pauses as a symbol's carrier 0 reaches the
+# canceller, and STATUS around the end of a self-test. Each run must also fail
+# with its own failure line on the earlier release that it was written for.
 BENCH_EXTRA := build/bench_extra
-BENCH_EXTRA_RUNS := restart_pattern source_pause source_pause_isdbt selftest_status
+BENCH_EXTRA_RUNS := restart_pattern restart_period source_pause source_pause_isdbt selftest_status
 BENCH_EXTRA_ARGS_restart_pattern := +test=restart_pattern +case=restart_pattern
+BENCH_EXTRA_ARGS_restart_period := +test=restart_period +case=restart_period
 BENCH_EXTRA_ARGS_source_pause := +test=source_pause +case=source_pause
 BENCH_EXTRA_ARGS_source_pause_isdbt := +test=source_pause +case=isdbt_gi +pause_first=255 +pause_last=256 \
   +pause_shortest=7 +pause_longest=10
 BENCH_EXTRA_ARGS_selftest_status := +test=selftest_status +case=short
 BENCH_EXTRA_FAULT_restart_pattern := symbol 4, carrier [0-9]*: got
+BENCH_EXTRA_FAULT_restart_period := symbol 4 period [0-9]* cycles, expected 27652
 BENCH_EXTRA_FAULT_source_pause := symbol [0-9]*, carrier [0-9]: got
 BENCH_EXTRA_FAULT_source_pause_isdbt := symbol [0-9]*, carrier [0-9]: got
 BENCH_EXTRA_FAULT_selftest_status := SELFTEST_BUSY clear before SELFTEST_DONE
-RELEASE_1_1 := build/release_1_1
-BENCH_EXTRA_FAULT_RTL ?= $(RELEASE_1_1)/rtl
-BENCH_EXTRA_FAULT_FILES := $(if $(BENCH_EXTRA_FAULT_RTL),$(patsubst rtl/%,$(BENCH_EXTRA_FAULT_RTL)/%,$(RTL_FILES)))
+BENCH_EXTRA_RELEASE_restart_pattern := release_1_1
+BENCH_EXTRA_RELEASE_restart_period := release_2_0
+BENCH_EXTRA_RELEASE_source_pause := release_1_1
+BENCH_EXTRA_RELEASE_source_pause_isdbt := release_1_1
+BENCH_EXTRA_RELEASE_selftest_status := release_1_1
+BENCH_EXTRA_RELEASES := release_1_1 release_2_0
 VERILATE_EXTRA := $(subst -j 8,-j 4,$(VERILATE_BENCH))
 
 $(BENCH_EXTRA)/corrected/bench: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	$(VERILATE_EXTRA) --Mdir $(@D) $(RTL_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
 
-# The release 1.1 RTL, the mends of release 2.0 taken out of a copy
-$(RELEASE_1_1)/rtl.stamp: $(RTL_FILES) tests/release_1_1_rtl.patch
-	rm -rf $(RELEASE_1_1)/rtl
-	mkdir -p $(RELEASE_1_1)
-	cp -r rtl $(RELEASE_1_1)/rtl
-	cd $(RELEASE_1_1) && patch -s -R -p1 < $(CURDIR)/tests/release_1_1_rtl.patch
-	touch $@
+# Rebuild an earlier release's RTL from a copy of rtl/ and its patch in tests/
+# Arguments: release name
+define release_bench
+$$(patsubst rtl/%,build/$(1)/rtl/%,$$(RTL_FILES)): build/$(1)/rtl.stamp ;
 
-ifeq ($(BENCH_EXTRA_FAULT_RTL),$(RELEASE_1_1)/rtl)
-$(BENCH_EXTRA_FAULT_FILES): $(RELEASE_1_1)/rtl.stamp ;
-endif
+build/$(1)/rtl.stamp: $$(RTL_FILES) tests/$(1)_rtl.patch
+	rm -rf build/$(1)/rtl
+	mkdir -p build/$(1)
+	cp -r rtl build/$(1)/rtl
+	cd build/$(1) && patch -s -R -p1 < $$(CURDIR)/tests/$(1)_rtl.patch
+	touch $$@
 
-$(BENCH_EXTRA)/fault/bench: $(BENCH_EXTRA_FAULT_FILES) $(BENCH_FILES)
-	@test -n "$(BENCH_EXTRA_FAULT_RTL)" || { echo "bench-extra-fault: set BENCH_EXTRA_FAULT_RTL to the RTL folder under test"; exit 1; }
-	@mkdir -p $(@D)
-	$(VERILATE_EXTRA) -I$(BENCH_EXTRA_FAULT_RTL) --Mdir $(@D) $(BENCH_EXTRA_FAULT_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1
+$$(BENCH_EXTRA)/$(1)/bench: $$(patsubst rtl/%,build/$(1)/rtl/%,$$(RTL_FILES)) $$(BENCH_FILES)
+	@mkdir -p $$(@D)
+	$$(VERILATE_EXTRA) -Ibuild/$(1)/rtl --Mdir $$(@D) $$(patsubst rtl/%,build/$(1)/rtl/%,$$(RTL_FILES)) $$(BENCH_FILES) > $$(@D)/build.log 2>&1
+endef
+$(foreach release,$(BENCH_EXTRA_RELEASES),$(eval $(call release_bench,$(release))))
 
 .PHONY: bench-extra bench-extra-fault
 bench-extra: $(BENCH_EXTRA)/corrected/bench
@@ -564,18 +569,18 @@ bench-extra: $(BENCH_EXTRA)/corrected/bench
 	test -z "$$failed" || { echo "bench-extra: failed:$$failed"; exit 1; }
 	@echo "bench-extra: $(BENCH_EXTRA_RUNS) pass"
 
-bench-extra-fault: $(BENCH_EXTRA)/fault/bench
-	@test -n "$(BENCH_EXTRA_FAULT_RTL)" || { echo "bench-extra-fault: set BENCH_EXTRA_FAULT_RTL to the RTL folder under test"; exit 1; }
+bench-extra-fault: $(foreach release,$(BENCH_EXTRA_RELEASES),$(BENCH_EXTRA)/$(release)/bench)
 	@passed=""; \
-	$(foreach run,$(BENCH_EXTRA_RUNS),echo "bench-extra-fault: running $(run) on $(BENCH_EXTRA_FAULT_RTL)"; \
-	  $< +verilator+seed+1 $(BENCH_EXTRA_ARGS_$(run)) +period_ns=8.51 > $(BENCH_EXTRA)/fault/$(run).log 2>&1; \
-	  grep 'carriers checked' $(BENCH_EXTRA)/fault/$(run).log; \
-	  if grep -m 1 '$(BENCH_EXTRA_FAULT_$(run))' $(BENCH_EXTRA)/fault/$(run).log \
-	    && grep -q '^BENCH FAIL' $(BENCH_EXTRA)/fault/$(run).log; then :; else \
+	$(foreach run,$(BENCH_EXTRA_RUNS),echo "bench-extra-fault: running $(run) on the $(BENCH_EXTRA_RELEASE_$(run)) RTL"; \
+	  $(BENCH_EXTRA)/$(BENCH_EXTRA_RELEASE_$(run))/bench +verilator+seed+1 $(BENCH_EXTRA_ARGS_$(run)) +period_ns=8.51 \
+	    > $(BENCH_EXTRA)/$(BENCH_EXTRA_RELEASE_$(run))/$(run).log 2>&1; \
+	  grep 'carriers checked' $(BENCH_EXTRA)/$(BENCH_EXTRA_RELEASE_$(run))/$(run).log; \
+	  if grep -m 1 '$(BENCH_EXTRA_FAULT_$(run))' $(BENCH_EXTRA)/$(BENCH_EXTRA_RELEASE_$(run))/$(run).log \
+	    && grep -q '^BENCH FAIL' $(BENCH_EXTRA)/$(BENCH_EXTRA_RELEASE_$(run))/$(run).log; then :; else \
 	    passed="$$passed $(run)"; \
 	  fi;) \
 	test -z "$$passed" || { echo "bench-extra-fault: did not fail as they must:$$passed"; exit 1; }
-	@echo "bench-extra-fault: $(BENCH_EXTRA_RUNS) fail on $(BENCH_EXTRA_FAULT_RTL), as they must"
+	@echo "bench-extra-fault: $(BENCH_EXTRA_RUNS) fail on the releases they were written for, as they must"
 
 # GDS and views of each revision, rebuilt whenever its database is written
 # again. The sub-make takes the database as made, so the views of a reused

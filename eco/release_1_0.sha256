@@ -1,1 +1,1 @@
-87669ddb77df4fa7e40a2317baa91bde3277ca7f13f4834900418bccd7b8a1a6  build/release_1_0/rtl/icic_pilot.sv
+7c91162715aceaad197cb61ec186d767baaf8c4e0e820ee8ad35720aaeffbf00  build/release_1_0/rtl/icic_pilot.sv

@@ -83,6 +83,8 @@ CASES = {
                                           (dvb_t2(0, 6, 0, 0), 5), (isdb_t(0, 2), 4)],
                                          {0, 5, 9, 14}), 0.02, 114),
     "source_pause": (lambda: schedule([(dvb_t2(0, 2, 3, 1), 68)], {0, 23, 46}), 0.02, 115),
+    "restart_period": (lambda: schedule([(dvb_t2(4, 0, 2, 0), 4), (dvb_t2(4, 1, 2, 0), 2)], {0, 4}),
+                       0.04, 116),
 }
 
 

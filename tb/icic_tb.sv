@@ -51,6 +51,14 @@ module icic_tb;
   // Carriers of the symbol after a restart that fill the skid buffers and more
   localparam int RESTART_CARRIERS = 8;
 
+  // Mid-symbol restart, carrier of branch 0 and window in cycles
+  localparam int RESTART_CARRIER = 3000;
+  localparam int RESTART_EARLIEST = 8000;
+  localparam int RESTART_LATEST = 16000;
+
+  // Input skid buffer entries per branch
+  localparam int SKID_ENTRIES = 2;
+
   // Signature register, x^32 + x^22 + x^2 + x + 1
   localparam logic [31:0] MISR_SEED = 32'hFFFF_FFFF;
   localparam logic [31:0] MISR_TAPS = 32'h0040_0007;
@@ -1017,6 +1025,11 @@ module icic_tb;
       configure(symbol_ctrl(0), symbol_config(0));
     source_mode = SOURCE_PLAN;
 
+    if (test_name == "restart_period")
+      fork
+        watch_periods();
+      join_none
+
     if (selftest_run())
       selftest_by_port();
 
@@ -1043,6 +1056,8 @@ module icic_tb;
         previous = entry_of_symbol[s - 1];
         if (test_name == "restart_pattern") begin
           restart_after_symbol(previous, symbol_ctrl(s - 1), symbol_ctrl(s), symbol_config(s));
+        end else if (test_name == "restart_period") begin
+          restart_in_symbol(previous, symbol_ctrl(s - 1), symbol_ctrl(s), symbol_config(s));
         end else begin
           wait_sources_past(previous, plan_carriers[previous] - 200);
           configure(symbol_ctrl(s), symbol_config(s));
@@ -1054,6 +1069,8 @@ module icic_tb;
     wait_drained(20_000);
     if (test_name == "restart_pattern")
       report_restarts();
+    if (test_name == "restart_period" && periods_measured != symbol_count - 1)
+      error($sformatf("%0d of %0d symbol periods measured", periods_measured, symbol_count - 1));
     final_checks();
     if (selftest_run())
       status_after_register_reset();
@@ -1419,6 +1436,55 @@ module icic_tb;
     restart_entry[restart_count] = plan_count;
     restart_offered[restart_count] = cycle;
     restart_count++;
+  endtask
+
+  // Restart in mid-symbol, with the next symbols offered back to back
+  // The write lands well inside the symbol, so the transfer has reached the
+  // core long before the next first carrier and the restart applies there.
+  task automatic restart_in_symbol(int previous, logic [31:0] old_ctrl, logic [31:0] ctrl, logic [31:0] configuration);
+    longint offset;
+    wait_sources_past(previous, RESTART_CARRIER);
+    offset = cycle - first_taken_cycle[previous];
+    note($sformatf("carrier %0d of %s taken, %0d cycles after its carrier 0, writing CONFIG %08h",
+                   RESTART_CARRIER, entry_name(previous), offset, configuration));
+    if (offset < RESTART_EARLIEST || offset > RESTART_LATEST)
+      error($sformatf("the restart is written %0d cycles into %s, expected %0d to %0d", offset, entry_name(previous), RESTART_EARLIEST, RESTART_LATEST));
+    if (ctrl != old_ctrl)
+      ahb_write(CTRL_ADDRESS, ctrl);
+    ahb_write(CONFIG_ADDRESS, configuration);
+    wait_configuration_idle();
+  endtask
+
+  // Symbol period on branch 0, reported as the next carrier 0 is taken
+  // With every source valid and every sink ready the block takes one carrier
+  // per cycle, so a symbol lasts four cycles per carrier, a restart included.
+  // The first symbol of the run meets empty skid buffers, which take its first
+  // carriers ahead of that rhythm, so its period may be up to two carriers per
+  // branch short.
+  int periods_measured = 0;
+
+  task automatic watch_periods();
+    longint period;
+    longint expected;
+    longint shortest;
+    longint longest;
+    longest = 0;
+    for (int e = 0; e + 1 < symbol_count; e++) begin
+      while (source_entry[0] <= e || source_entry[0] == e + 1 && source_carrier[0] == 0)
+        @(posedge core_clk);
+      period = first_taken_cycle[e + 1] - first_taken_cycle[e];
+      expected = BRANCHES * plan_carriers[e];
+      shortest = e == 0 ? expected - BRANCHES * SKID_ENTRIES : expected;
+      longest = period > longest ? period : longest;
+      if (period < shortest || period > expected)
+        error($sformatf("%s period %0d cycles, expected %0d", entry_name(e), period, expected));
+      else if (e == 0)
+        note($sformatf("%s period %0d cycles, into empty skid buffers", entry_name(e), period));
+      else
+        note($sformatf("%s period %0d cycles", entry_name(e), period));
+      periods_measured++;
+    end
+    note($sformatf("%0d symbol periods on branch 0, longest %0d cycles", symbol_count - 1, longest));
   endtask
 
   task automatic report_restarts();
@@ -2146,7 +2212,7 @@ module icic_tb;
     case (test_name)
       "workload": run_workload();
       "pilots", "frames", "guard", "config_change", "enable", "core_reset", "hreset", "selftest", "selftest_traffic", "flow_control",
-        "restart_pattern": run_case();
+        "restart_pattern", "restart_period": run_case();
       "source_pause": run_source_pause();
       "selftest_status": run_selftest_status();
       "resets", "selftest_reset": run_resets();
