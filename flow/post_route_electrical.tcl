@@ -99,39 +99,64 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Group the far sinks of a leaf into clusters, so that each buffer stays local
+# A leaf of release 2.1 had far sinks on both sides of a macro, 660 um apart,
+# and one buffer at the centre of all of them drove 330 um each way.
 set split 0
 dict for {name far} $leaves {
-  set net [$block findNet $name]
-  set loads {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    foreach sink $far {
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      if {hypot($x - $sink_x, $y - $sink_y) <= $clock_sink_reach * $dbu} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        incr sum_x $x
-        incr sum_y $y
-        break
+  set clusters {}
+  foreach sink $far {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set joined {}
+    set rest {}
+    foreach cluster $clusters {
+      set near 0
+      foreach member $cluster {
+        lassign [[$member getInst] getLocation] member_x member_y
+        if {hypot($sink_x - $member_x, $sink_y - $member_y) <= 2 * $clock_sink_reach * $dbu} { set near 1 }
+      }
+      if {$near} { lappend joined {*}$cluster } else { lappend rest $cluster }
+    }
+    set clusters [linsert $rest end [linsert $joined end $sink]]
+  }
+
+  set taken {}
+  foreach cluster $clusters {
+    set net [$block findNet $name]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact $taken $pin_name] >= 0} continue
+      lassign [[$iterm getInst] getLocation] x y
+      foreach sink $cluster {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        if {hypot($x - $sink_x, $y - $sink_y) <= $clock_sink_reach * $dbu} {
+          lappend loads [get_pins $pin_name]
+          lappend taken $pin_name
+          incr sum_x $x
+          incr sum_y $y
+          break
+        }
       }
     }
+    insert_buffer -buffer_cell $clock_split_buffer -net [get_nets $name] -load_pins $loads \
+      -buffer_name clock_sink_buffer_$split -net_name clock_sink_net_$split
+    set buffer NULL
+    foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $clock_split_buffer} {
+      error "electrical: no $clock_split_buffer drives the far sinks of $name"
+    }
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts "electrical: [llength $loads] sinks of clock net $name moved behind [$buffer getName]"
+    incr split
   }
-  insert_buffer -buffer_cell $clock_split_buffer -net [get_nets $name] -load_pins $loads \
-    -buffer_name clock_sink_buffer_$split -net_name clock_sink_net_$split
-  set buffer NULL
-  foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-  }
-  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $clock_split_buffer} {
-    error "electrical: no $clock_split_buffer drives the far sinks of $name"
-  }
-  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  [[$buffer findITerm X] getNet] setSigType CLOCK
-  puts "electrical: [llength $loads] sinks of clock net $name moved behind [$buffer getName]"
-  incr split
 }
 puts "electrical: $split clock leaves split"
 
