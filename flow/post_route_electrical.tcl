@@ -80,8 +80,12 @@ if {$excess > [lindex $routed_delay_cells 0 1] / 2} {
 # saw 0.26 ns of slew at slow and 0.21 ns at typical, against the clock-pin
 # limit of 0.150 ns at typical. A register or macro clock pin over 0.17 ns at
 # slow takes, with the sinks of its leaf within 60 um of it, a buffer placed
-# at their centre and driven from the leaf.
+# at their centre and driven from the leaf. Clock gates are left out, since
+# a buffer ahead of a gate delays its whole branch. On a base of release 2.1
+# that made the 64 capture registers of a coefficient macro the latest of the
+# block, over the skew budget.
 set clock_sink_slew 0.170
+set clock_gate_cell sg13g2_slgcp_1
 set clock_sink_reach 60.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -89,6 +93,7 @@ set leaves [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {!([$master isSequential] || [$master isBlock])} continue
+  if {[$master getName] eq $clock_gate_cell} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
@@ -158,7 +163,7 @@ dict for {name far} $leaves {
     incr split
   }
 }
-puts "electrical: $split clock leaves split"
+puts "electrical: $split clock sink buffers added"
 
 # Buffer the long nets that sizing cannot mend
 # Gates such as xor2_1, xnor2_1, a22oi_1 and o21ai_1 have no stronger cell
