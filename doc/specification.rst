@@ -782,9 +782,9 @@ The logic area has no Metal5 straps. Metal5 runs east to west like the
 rails, so straps on it would meet the rails only through the same via
 stacks that the TopMetal1 straps already have, and they would sit in the way
 of those stacks. The static drop is far inside the limit of 3% per rail
-without them: 0.076% on VDD and 0.114% on VSS in the base revision, and
-0.079% and 0.118% in the ECO revision (sign-off, release 2.0 run, commit
-9e54b1f). TopMetal2 is left to the chip. Signals are routed on Metal1 to
+without them: 0.139% on VDD and 0.126% on VSS in the base revision, and
+0.145% and 0.131% in the ECO revision (sign-off, release 2.1 run, commit
+672a090). TopMetal2 is left to the chip. Signals are routed on Metal1 to
 Metal5.
 
 Clocking and margins

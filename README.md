@@ -19,71 +19,72 @@ path at 4 samples, 3.5 dB at 8 samples and loses 4.5 dB at 16 samples. Clear
 `ENABLE` for a channel with a longer delay spread (specification, section
 Cancellation performance).
 
-Release 2.0 mends three RTL faults of release 1.1 (a restart to a denser
-pilot pattern right after a symbol, a source pause as a symbol's carrier 0
-reaches the canceller, and a status word that showed a self-test neither
-busy nor done) and times `mbist_mode` in the functional and self-test
-modes. Both revisions are laid out again from the mended RTL: a new base at
-117.5 MHz and the 122 MHz revision made from it by timing ECO rounds
-(runs: release 2.0).
+Both revisions are laid out from the RTL of release 2.1, in which each
+branch's pilot store is a ring, so the block takes one carrier per cycle
+across a configuration restart as well (runs: release 2.1).
 
 ![Routed block](runs/layout.png)
 
-The picture is of the base revision in the release 2.0 run (commit
-9e54b1f). The die is 2.90 x 1.82 mm, with the four macro rows of the
+The picture is of the base revision in the release 2.1 run (commit
+672a090). The die is 2.90 x 1.82 mm, with the four macro rows of the
 floorplan, the datapath in the center band and the crossing bus over the
 west gap.
 
-**Release 2.0 is signed off in both revisions.** In the release 2.0 run,
-`signoff run signoff/icic.toml` gave SIGNOFF PASS for the base at
-117.5 MHz and `signoff run signoff/icic_eco.toml` gave SIGNOFF PASS for the
-ECO revision at 122 MHz, with setup, hold, slew, capacitance and clock-pin
-slew met in every mode and corner. The project's own checks and their fault
-runs pass on both databases, and `signoff/pending` is empty. `signoff run
---release` and the kit's extra DRC rules were not run on the release 2.0
-databases.
+**Release 2.1 is not signed off.** In the release 2.1 run, `signoff run
+signoff/icic.toml` gave SIGNOFF PASS for the base at 117.5 MHz (29 checks),
+but the project's clock report misses the specification's register skew
+budget at every corner, so `signoff/pending` holds one row. `signoff run
+signoff/icic_eco.toml` gave SIGNOFF PASS for the ECO revision at 122 MHz
+(30 checks), which keeps the base's clock tree and so misses the same
+budget. Every other own check passes on both revisions with its fault run
+(layout, scan shift, reset, views, touched instances, abstract comparison).
+`signoff run --release` was not run on either revision: it compares its
+figures with a record written by an earlier run, and the run did not leave
+time for it. The kit's extra DRC rules and density rules were not run.
 
 ## Targets and results
 
-Figures from the release 2.0 run at commit 9e54b1f. The flow up to the
-post-route rounds ran in a clean clone of commit 3cf3ea1 with an empty
-build folder; no input of those stages differs between the two commits.
-That database was copied into a clone of commit 9e54b1f, which ran the last
-round after routing (`flow/post_route_electrical.tcl`), fill, GDS and
-views, `make signoff-base SIGNOFF_ARGS=--record`, the ECO rounds and `make
-signoff-eco SIGNOFF_ARGS=--record` and `make signoff-compare`.
-`runs/signoff.csv` comes from that run.
+Figures from the release 2.1 run. It started as one `make signoff` in a
+clean clone of commit 284b2e1 with an empty build folder. Its base missed
+the clock budget after the electrical round (runs: release 2.1), the run was
+stopped, the clone was moved to commit 672a090, which changes only
+`flow/post_route_electrical.tcl`, and `make signoff SIGNOFF_ARGS=--record`
+went on in the same folder from the electrical round, through fill, GDS,
+views, the sign-off command and the own checks of the base, and the ECO
+stage. `runs/signoff.csv` comes from that run. Commit b11a09c, after the
+run, changes the electrical round once more (section Closed and open), and
+the later commits change documents and run records only.
 The sign-off command times every mode at the slow (1.08 V, 125 C), typical
 and fast corners on extracted parasitics with 5% OCV.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.117 ns at slow in func and mbist | met at 8.196 ns: setup +0.035 ns at slow in func and mbist (the base: -0.197 ns) | sign-off, slack |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.042 ns at fast (func and mbist), +0.053 ns in scan_shift | met, worst +0.052 ns at fast (func and mbist), +0.053 ns in scan_shift | sign-off, slack |
-| ECO touched instances | at most 4% of the base's standard cells | | 34 of 56,294 (0.06%): a chain of 31 buffers on the path into `u_normalize.half_low[10]` removed and 3 hold cells added; no register, clock cell, clock load or macro changed | `make touched`; sign-off, frozen and goals |
-| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.096 ns at slow (bar 0.5 ns); black-box port slack of the views +1.115 ns setup, +0.217 ns hold | met; port register skew 0.096 ns; black-box port slack +0.801 ns setup, +0.217 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
-| clock-pin slew | at most 150 ps at typical | met: 127.6 ps | the base's tree | sign-off, clocks |
-| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met at every corner: register skew 0.304 / 0.200 / 0.194 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns; mean insertion 2.956 ns at slow; gated minus free +0.003 ns; macro lead 0.563 / 0.368 / 0.255 ns | the base's tree; the clock report passes at every corner | `make clock-report` |
+| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.237 ns at slow in func and mbist | met at 8.196 ns: setup +0.048 ns at slow in func and mbist (the base: -0.077 ns) | sign-off, slack |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | met, worst +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | sign-off, slack |
+| ECO touched instances | at most 4% of the base's standard cells | | 1 of 56,725 (0.002%): one buffer on the failing path resized from sg13g2_buf_2 to sg13g2_buf_4; no register, clock cell, clock load or macro changed | `make touched`; sign-off, frozen and goals |
+| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.119 ns at slow (bar 0.5 ns); black-box port slack of the views +1.464 ns setup, +0.209 ns hold | met; port register skew 0.119 ns; black-box port slack +1.150 ns setup, +0.209 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
+| clock-pin slew | at most 150 ps at typical | met: 124.4 ps | the base's tree | sign-off, clocks |
+| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | **missed**: register skew 0.475 / 0.348 / 0.255 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns; met: mean insertion 2.890 ns at slow, gated minus free +0.027 / +0.021 / +0.003 ns, macro lead 0.493 / 0.360 / 0.275 ns | the base's tree | `make clock-report` |
 | slew, capacitance, fanout | Liberty limits | met in every mode and corner | met in every mode and corner | sign-off, electrical |
-| four-branch 8K symbol | under 28,000 cycles | 27,652 cycles | the same RTL | bench run `workload` |
-| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,656 logic cells, 7,680 registers, 14 macros; 56,294 placed cells | 56,266 placed cells | sign-off, size and placement |
-| starting utilization | 53% at the floorplan | 52.98% on the fixed core; 53.92% at the first placement; 57.9% routed | 57.9% routed | `make check-layout`; sign-off, placement |
+| four-branch 8K symbol | under 28,000 cycles | 27,652 cycles, also across a restart in mid-symbol | the same RTL | bench runs `workload`, `restart_period` |
+| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 56,725 placed cells | 56,725 placed cells | sign-off, size and placement |
+| starting utilization | 53% at the floorplan | 53.04% on the fixed core; 54.00% at the first placement; 58.0% routed | 58.0% routed | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
-| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.09 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | 5.09 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | sign-off, routing, antenna, drc, lvs |
-| static IR drop | within 3% per rail | VDD 0.076% (0.91 mV), VSS 0.114% (1.36 mV) | VDD 0.079% (0.95 mV), VSS 0.118% (1.42 mV) | sign-off, ir |
-| power | | 83.4 mW in the workload run at 8.51 ns, 32.1 mW of it in the clock network | 86.6 mW at 8.196 ns, 33.3 mW of it in the clock network | sign-off, power |
+| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.10 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | 5.10 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | sign-off, routing, antenna, drc, lvs |
+| static IR drop | within 3% per rail | VDD 0.139% (1.67 mV), VSS 0.126% (1.51 mV) | VDD 0.145% (1.73 mV), VSS 0.131% (1.57 mV) | sign-off, ir |
+| power | | 85.2 mW in the workload run at 8.51 ns, 33.7 mW of it in the clock network | 88.4 mW at 8.196 ns, 34.9 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | sign-off, gatesim, equiv, rtl |
 | bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
-| faults mended in release 2.0 | each run fails on the release 1.1 RTL | `restart_pattern`, `source_pause`, `source_pause_isdbt`, `selftest_status` pass on the RTL and fail on the release 1.1 RTL | the same RTL | `make bench-extra`, `make bench-extra-fault` |
-| ISDB-T Mode 2 and Mode 3 on the RTL | every carrier as the model | 56,180 and 112,340 carriers, 0 errors; 200 errors each on the release 1.0 sequence (`make ci` in a clean clone of commit 994d0fd) | the same RTL | `make bench-isdbt`, `make bench-isdbt-fault` |
+| restart, source pause and status runs | each run fails on the release it was written for | `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt`, `selftest_status` pass on the RTL; `restart_period` fails on the release 2.0 RTL (symbol 4 period 28,312 cycles), the other four on the release 1.1 RTL (`make ci` in a clean clone of commit 284b2e1) | the same RTL | `make bench-extra`, `make bench-extra-fault` |
+| ISDB-T Mode 2 and Mode 3 on the RTL | every carrier as the model | 56,180 and 112,340 carriers, 0 errors; 200 errors each on the release 1.0 sequence (`make ci` in a clean clone of commit 284b2e1) | the same RTL | `make bench-isdbt`, `make bench-isdbt-fault` |
 | scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | passes on all 8 chains; fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
 | no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | 29 control outputs known; fails on a tied-off reset | `make reset-x-sim`, `make reset-x-sim-fault` |
 | hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written at 8.51 ns and read back as a black box at three corners; the check fails on a model without one pin, on a model without the arcs of `mbist_mode` and on an SDC that holds `mbist_mode` | written at 8.196 ns and read back at three corners; the same three faults fail; LEF equal to the base's | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare` |
 
 ## Earlier releases
 
-Release 1.0 is commit ca18eb9 and release 1.1 commit 7df3aa1; each signed
-off both revisions with the sign-off command. Release 1.1 corrected the
+Release 1.0 is commit ca18eb9, release 1.1 commit 7df3aa1 and release 2.0
+commit 9e54b1f; each signed off both revisions with the sign-off command. Release 1.1 corrected the
 ISDB-T pilot sequence of release 1.0 by a metal-only change of both routed
 1.0 databases. Its scripts stay in the tree (`eco/metal_fix.py`,
 `eco/find_tap_pins.py`, `eco/compare_layers.py`, `eco/compare_grid.py`,
@@ -97,38 +98,43 @@ CI.
 
 ## Closed and open
 
-Closed in release 2.0: the three RTL faults of release 1.1, each with a
-bench run that fails on the release 1.1 RTL and passes on the mended RTL
-(`make bench-extra`, `make bench-extra-fault`); `mbist_mode` timed in func
-and mbist, with setup and hold arcs in the Liberty views and a views check
-that fails on a held port or a missing arc; the specification, the
-interface and the reference model brought into line with the mends; the new
-base from the mended RTL and the ECO revision made from it, each signed
-off by the sign-off command in every mode and corner with the project's own
-checks and their fault runs. Earlier releases closed the specification, the
-interface and the design review, the reference model, the
-testbench, the flow with its repair rounds on the extracted routed
-database, the clock budget, the ECO stage and its touched-instance count,
-and the hand-off views with their read-back check.
+Closed: the pilot store ring, with which the block takes one carrier per
+cycle across a restart, and its bench run `restart_period`, which fails on
+the release 2.0 RTL; the specification and the interface describe the ring;
+the base from that RTL, signed off by the sign-off command in every mode
+and corner, with scan shift, reset, layout and views checks and their fault
+runs passing. Earlier releases closed the specification, the interface and
+the design review, the reference model, the testbench, the flow with its
+repair rounds on the extracted routed database, the ECO stage and its
+touched-instance count, `mbist_mode` timing, and the hand-off views with
+their read-back check.
 
 Open:
 
-- The release 2.0 run was made in two clones with the same inputs
-  (section Targets and results), not as one `make signoff` from a clean
-  checkout of commit 9e54b1f.
-- The clock report passes with little room in two figures: the gated minus
-  free branch mean at fast is -0.047 ns against +-0.06 ns, and the macro
-  branch lead at fast 0.255 ns against at least 0.20 ns.
+- The clock report misses the register skew budget at every corner
+  (`signoff/pending`). The electrical round gave the clock gate of
+  coefficient macro 0's capture registers a buffer of its own for its
+  clock-pin slew, which delays the 64 registers behind it by one stage.
+  Commit b11a09c leaves clock gates out of that split. The round rerun with
+  it on the same post-route database gave a register skew of 0.378 / 0.279 /
+  0.195 ns and every clock figure inside the budget, but that base was not
+  taken through the sign-off command, the ECO or the own checks.
+- The release 2.1 run is not one `make signoff` from a clean checkout: it
+  was resumed at the electrical round after a change to that round (section
+  Targets and results). `signoff run --release` was not run on either
+  revision, and the kit's extra DRC rules (`make extra-drc`, `make
+  eco-extra-drc`) and density rules were not run.
 - The testbench leaves one mutant uncaught: `queue_push` held at 1 in the
   completion flags of the delay line's symbol queue. It can only change the
   flag of a second queued symbol, and the queue never holds two symbols
   when a last carrier enters. No test was added for it and it was not
   proved. The input stage's surviving mutant is proved to change no output
   by `make prove-input` (k-induction), outside CI.
-- The bench runs for the faults mended in release 2.0 and the ISDB-T Mode 2
-  and Mode 3 cases run on the RTL only, outside the sign-off bench, which
-  is full at twelve runs, so gate-level simulation, coverage and mutants do
-  not include them.
+- The restart, source pause and status runs and the ISDB-T Mode 2 and
+  Mode 3 cases run on the RTL only, outside the sign-off bench, which is
+  full at twelve runs, so gate-level simulation, coverage and mutants do
+  not include them. No run measures the period of the first 1K symbol after
+  a change from 8K extended carriers.
 - `selftest_status` holds every status word to the interface's age of 12
   hclk cycles. SELFTEST_DONE was seen at most 199.7 ns after `mbist_done`
   rose, against 200 ns, so that check sits at its limit.
@@ -138,7 +144,6 @@ Open:
   ISDB-T) was not seen to fail on the release 1.1 RTL.
 - The 130 MHz revision of release 1.2 is deferred (section Earlier
   releases).
-- The kit's density rules were not run. `signoff run --release` and the kit's extra DRC rules (`make extra-drc`, `make eco-extra-drc`) were not run on the release 2.0 databases.
 - The sign of the DVB-T2 frame PN sequence is taken from carrier 0 alone.
   A deep fade on that carrier inverts one branch's pilot history until the
   next frame.
@@ -158,9 +163,9 @@ The test command, which `.ci/run` calls, is
 It runs the reference model's tests, `signoff run signoff/icic.toml --only
 lock,design,bench,coverage,mutants`, the ISDB-T Mode 2 and Mode 3 cases
 on the RTL and on the release 1.0 sequence (`make bench-isdbt`, `make
-bench-isdbt-fault`), the runs for the faults mended in release 2.0 on the
-RTL and on the release 1.1 RTL (`make bench-extra`, `make
-bench-extra-fault`), and the flow through placement (`make ci-flow`):
+bench-isdbt-fault`), the restart, source pause and status runs on the RTL
+and on the earlier release that each was written for (`make bench-extra`,
+`make bench-extra-fault`), and the flow through placement (`make ci-flow`):
 synthesis, floorplan, power grid, placement and setup repair, timing at
 8.51 and 8.196 ns, the floorplan and scan check with its fault tests, the
 flow checks on planted faults, and `signoff run signoff/icic.toml --early`
@@ -198,7 +203,7 @@ failing check does not stop the others, and the target fails if any did.
 | `make scan-sim`, `make scan-sim-fault` | scan shift through every chain of the routed netlist, and the same on two exchanged flops |
 | `make reset-x-sim`, `make reset-x-sim-fault` | four-state check that no control output is unknown after reset, and the same on a flop whose reset is tied off |
 | `make bench-isdbt`, `make bench-isdbt-fault` | the testbench on the ISDB-T Mode 2 and Mode 3 cases in a Verilator build of its own, and the same on the release 1.0 sequence, which must fail |
-| `make bench-extra`, `make bench-extra-fault` | the runs `restart_pattern`, `source_pause`, `source_pause_isdbt` and `selftest_status` on the RTL, and the same on the release 1.1 RTL, where each must fail |
+| `make bench-extra`, `make bench-extra-fault` | the runs `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt` and `selftest_status` on the RTL, and each again on the release RTL that it must fail on, rebuilt from `tests/release_1_1_rtl.patch` or `tests/release_2_0_rtl.patch` |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of the base or the ECO revision (outside `make signoff`) |
 | `make picture`, `make layout-picture` | `runs/place.png` and `runs/layout.png` |
