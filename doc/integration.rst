@@ -46,7 +46,7 @@ length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
 .. table:: Static IR drop inside the block, fed at every strap (sign-off,
-   the release 2.1 run, commit 672a090)
+   the release 2.1 run, commit 6b206d8)
 
    ========  ======  =========  =========  ===========================
    revision  rail    drop       limit      worst instance
@@ -76,28 +76,24 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, the release 2.1 run, commit 672a090)
+   clock-report, the release 2.1 run, commit 6b206d8)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
-   core_clk mean insertion             2.890 ns   1.890 ns   1.326 ns
-   core_clk register skew              0.475 ns   0.348 ns   0.255 ns
-   gated minus free branches, mean     0.027 ns   0.021 ns   0.003 ns
-   core_clk port registers, skew       0.089 ns   0.070 ns   0.057 ns
+   core_clk mean insertion             2.886 ns   1.887 ns   1.325 ns
+   core_clk register skew              0.378 ns   0.279 ns   0.195 ns
+   gated minus free branches, mean     0.019 ns   0.016 ns   -0.001 ns
+   core_clk port registers, skew       0.090 ns   0.070 ns   0.057 ns
    core_clk macro clock pins, mean     2.398 ns   1.530 ns   1.051 ns
-   macro branch lead                   0.493 ns   0.360 ns   0.275 ns
+   macro branch lead                   0.488 ns   0.357 ns   0.274 ns
    hclk mean insertion                 0.852 ns   0.533 ns   0.347 ns
    hclk register skew                  0.031 ns   0.019 ns   0.014 ns
    ==================================  =========  =========  =========
 
-The register skew exceeds the specification's clock budget (0.41, 0.30 and
-0.25 ns) at every corner, and every other figure lies inside it. The latest
-registers are the 64 capture registers of coefficient macro 0, whose clock
-gate sits behind one buffer more than the other gates. Allow for up to
-0.475 ns of skew at slow when you time paths that end in the block. The
+Every figure lies inside the specification's clock budget. The
 worst clock-pin slew is 124.4 ps at the typical corner (limit 150 ps), and
-the sign-off command's port-register skew is 0.119 ns at slow. The 14
+the sign-off command's port-register skew is 0.067 ns at slow. The 14
 macros hang on a branch of their own that arrives earlier than the
 registers, which widens the macro read paths and covers most of the hold
 time at the macro inputs. After detailed routing the flow balances the gated
@@ -106,7 +102,9 @@ their own clock paths and putting delay cells in front of early ones). The
 last round after routing puts one more delay cell in front of the macro
 branch (``clkbuf_macro_delay_routed``), so that its lead falls inside the
 budget, and gives each group of far sinks on a leaf that detours round a
-macro a buffer of its own (``clock_sink_buffer_*``, 12 on this base).
+macro a buffer of its own (``clock_sink_buffer_*``, 5 on this base). Clock
+gates are left where the tree put them, so that their registers keep the
+same number of stages as the rest.
 
 Port timing
 -----------
@@ -124,14 +122,14 @@ one-instance top and times it against the hand-off SDC of the functional
 mode.
 
 .. table:: Port slack of the base revision's black box in the functional
-   mode at 8.51 ns (make views-check, the release 2.1 run, commit 672a090)
+   mode at 8.51 ns (make views-check, the release 2.1 run, commit 6b206d8)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
    ======  ==========  ==========  ================
-   slow    +1.464 ns   +0.656 ns   602 of 621
-   typ     +2.726 ns   +0.365 ns   602 of 621
-   fast    +3.282 ns   +0.209 ns   602 of 621
+   slow    +1.367 ns   +0.656 ns   602 of 621
+   typ     +2.658 ns   +0.365 ns   602 of 621
+   fast    +3.222 ns   +0.209 ns   602 of 621
    ======  ==========  ==========  ================
 
 Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
@@ -192,13 +190,13 @@ the base hold for the ECO revision too.
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
 counts them against the base, fill cells left out.
 
-On the release 2.1 run (commit 672a090) the routed base missed 8.196 ns
-by 0.077 ns at slow. The first round resized one buffer on that path
-(sg13g2_buf_2 to sg13g2_buf_4), and the revision met 8.196 ns in every
-mode and corner (setup +0.048 ns at slow in func and mbist, hold +0.051 ns
-at fast). The ECO touched 1 of the base's 56,725 standard-cell instances,
-none of them a register, a clock cell, a clock load or a macro. The second
-and third rounds found nothing to change. Use the ECO revision's Liberty models and SDC views for a
+On the release 2.1 run (commit 6b206d8) the routed base missed 8.196 ns
+by 0.078 ns at slow. The first round resized one buffer on that path
+(sg13g2_buf_2 to sg13g2_buf_4) and added one hold cell, and the revision
+met 8.196 ns in every mode and corner (setup +0.048 ns at slow in func and
+mbist, hold +0.051 ns at fast). The ECO touched 2 of the base's 56,717
+standard-cell instances, none of them a register, a clock cell, a clock
+load or a macro. The second and third rounds found nothing to change. Use the ECO revision's Liberty models and SDC views for a
 chip that runs the core at 122 MHz.
 
 Test

@@ -45,9 +45,11 @@ ECO trial, 7.95 ns, 6925f13     ECO rounds        +0.192      0.00          +0.0
 release 2.0, commit 9e54b1f     sign-off          +0.117      0.00          +0.042        0         0      2,990,717
 release 2.0 at 8.196 ns (ECO)   sign-off          +0.035      0.00          +0.052        0         0      2,990,538
 2.1 first base, 284b2e1         electrical round  -0.111      -0.11         +0.051        0         0      n/a
-release 2.1, commit 672a090     sign-off          +0.237      0.00          +0.051        0         0      2,998,469
+2.1 base, commit 672a090        sign-off          +0.237      0.00          +0.051        0         0      2,998,469
 2.1 gates left out, b11a09c     electrical round  -0.111      -0.11         +0.051        0         0      n/a
-release 2.1 at 8.196 ns (ECO)   sign-off          +0.048      0.00          +0.051        0         0      2,998,474
+2.1 base 672a090, ECO           sign-off          +0.048      0.00          +0.051        0         0      2,998,474
+release 2.1, commit 6b206d8     sign-off          +0.236      0.00          +0.051        0         0      2,998,287
+release 2.1 at 8.196 ns (ECO)   sign-off          +0.048      0.00          +0.051        0         0      2,998,309
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -74,9 +76,13 @@ command but missed the clock budget's macro branch lead (0.682 ns at slow
 against at most 0.6 ns); commit 9e54b1f mends it. The rows of release 2.1 are laid out from
 the pilot store ring (runs: release 2.1). Its first base missed the clock
 budget after the electrical round and was not timed by the sign-off
-command; its row gives the round's timing at 8.196 ns on its extraction. The row of commit b11a09c reruns the
+command; its row gives the round's timing at 8.196 ns on its extraction.
+The base of commit 672a090 passed the sign-off command but missed the
+clock budget's register skew. The row of commit b11a09c reruns the
 electrical round on a copy of the same post-route database (runs: release
-2.1, Clock gates left out of the split) and stops there.
+2.1, Clock gates left out of the split) and stops there. The release rows
+come from one ``make signoff`` in a clean clone of commit 6b206d8. Its base
+holds +0.051 ns at fast and +0.049 ns at slow.
 
 Records
 -------

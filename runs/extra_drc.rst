@@ -84,3 +84,29 @@ base and ECO DEF files are byte for byte those of that checkout.
    signoff run build/extra_drc/icic_eco_extra_rules.toml --only drc -D base_cells=55710
    PASS  drc          3 of 3 items passed, 2519 s
          (items) the same three, ran 862 KLayout rules
+
+Release 2.1
+-----------
+
+On the release 2.1 run (commit 6b206d8), both were run in the run's own
+build folder, the base while the base's own checks and the ECO stage of ``make
+signoff`` ran, and the ECO revision beside the release bars, with the configurations that the two
+make targets write:
+
+.. code-block:: text
+
+   signoff run build/extra_drc/icic_extra_rules.toml --only drc -j 4
+   PASS  drc          3 of 3 items passed, 5052 s
+         gds/wires  0 shapes of the database are missing from the GDS
+         gds/cells  0 cells differ between the GDS and the database
+         deck       ran 862 KLayout rules
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+
+.. code-block:: text
+
+   signoff run build/extra_drc/icic_eco_extra_rules.toml --only drc -j 4 -D base_cells=56717
+   PASS  drc          3 of 3 items passed, 4862 s
+         (items) the same three, ran 862 KLayout rules
+
+The density rules were not run.

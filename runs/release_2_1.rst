@@ -67,10 +67,10 @@ Not run: a change of FFT_MODE from 8K extended to 1K with the 1K symbols
 queued, which gave 4,031 cycles for the first 1K symbol on release 2.0. The
 ring covers it by the same argument, but no bench run measures it.
 
-Layout
-------
+First layout run
+----------------
 
-The run started as one ``make signoff`` in a clean clone of commit 284b2e1
+The first run started as one ``make signoff`` in a clean clone of commit 284b2e1
 with an empty build folder. Synthesis gave 36,786 standard cells (7,713
 flip-flops) and 14 macros. The stages at 8.196 ns, the period that the flow
 repairs to:
@@ -187,11 +187,11 @@ buffers instead of 12, and every figure fell inside the clock budget:
    clock_report: clock-pin slew at most 124.4 ps (u_mbist.stage_fold[77]_reg/CLK)
 
 That database was not taken through fill, the sign-off command, the ECO or
-the own checks, and the flow runs at 8 threads, so the release figures
-remain those of commit 672a090.
+the own checks, and the flow runs at 8 threads. The release run below
+rebuilt it from a clean clone.
 
-ECO revision
-~~~~~~~~~~~~
+ECO revision of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed base of commit 672a090 missed 8.196 ns by 0.077 ns at slow. The
 first round resized one buffer, and the other two rounds found nothing:
@@ -207,10 +207,86 @@ Setup is +0.048 ns at slow, hold +0.051 ns at fast, IR drop 0.145% and
 0.131%, and power 88.4 mW at 8.196 ns. The revision keeps the base's clock
 tree, so its clock report misses the same register skew.
 
+Release run (commit 6b206d8)
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 6b206d8
+with an empty build folder, at 8 threads. Every database up to the third
+post-route round has the same digest as the first run's, and the
+electrical round repeated the trial of commit b11a09c:
+
+.. code-block:: text
+
+   electrical: 5 clock sink buffers added
+   electrical: repaired, new wires estimated at 8.196 ns: setup WNS 0.016 ns TNS 0.00 ns (slow), hold WNS 0.088 ns (slow) 0.051 ns (fast), 2 slew or capacitance violations
+   SIGNOFF PASS icic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock_report: PASS every figure inside the clock budget at slow
+   clock_report: PASS every figure inside the clock budget at typ
+   clock_report: PASS every figure inside the clock budget at fast
+   eco: round 1 start at 8.196 ns: setup WNS -0.078 ns TNS -0.08 ns (slow) 2.296 ns (typical), hold WNS 0.051 ns (fast), 0 slew or capacitance violations
+   eco: round 1 repaired, new wires estimated at 8.196 ns: setup WNS 0.048 ns TNS 0.00 ns (slow) 2.296 ns (typical), hold WNS 0.051 ns (fast), 0 slew or capacitance violations
+   touched: 2 of 56717 standard-cell instances of the base (fill cells left out), 0.00% against at most 4.0%
+   SIGNOFF PASS icic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup is +0.236 ns at slow in func and mbist, hold +0.049 ns at slow and
++0.051 ns at fast, IR drop 0.139% on VDD and 0.126% on VSS, and power
+85.2 mW in the workload run. The register skew is 0.378 / 0.279 / 0.195 ns
+at slow / typical / fast against 0.41 / 0.30 / 0.25 ns.
+
+The ECO's first round resized the same buffer as in the run of commit
+672a090 (``place11931``, sg13g2_buf_2 to sg13g2_buf_4) and added one hold
+cell (``hold28059``), and the other two rounds found nothing. The revision
+holds +0.048 ns of setup at slow and +0.051 ns of hold at fast, with IR drop
+0.145% and 0.131% and 88.4 mW at 8.196 ns. The sign-off command's own count
+of touched instances reads 0.0053% (3 instances) against the project's 2.
+Every own check and fault run passed on both revisions, and the abstracts
+compare equal. ``make signoff`` ended with status 0 after 259 minutes, of
+which the last 94 shared the machine with the extra DRC rules on the base
+and, from the ECO rounds on, with the base's release bars.
+
+Then, on the same build folder, with ``signoff/pending`` emptied:
+
+.. code-block:: text
+
+   signoff run signoff/icic.toml --release -j 4 --out build/signoff/release_icic
+   SIGNOFF PASS icic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/icic_eco.toml --release -j 6 -D base_cells=56717 --out build/signoff/release_icic_eco
+   SIGNOFF PASS icic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules ran on both GDS files (runs: extra DRC rules).
+
+.. list-table:: Bases of commit 672a090 and of the release run
+   :header-rows: 1
+
+   * - figure
+     - commit 672a090
+     - commit 6b206d8
+   * - setup at 8.51 ns, slow
+     - +0.237 ns
+     - +0.236 ns
+   * - hold, worst corner
+     - +0.051 ns (fast)
+     - +0.049 ns (slow)
+   * - register skew, slow / typical / fast
+     - 0.475 / 0.348 / 0.255 ns
+     - 0.378 / 0.279 / 0.195 ns
+   * - clock sink buffers of the electrical round
+     - 12
+     - 5
+   * - placed cells
+     - 56,725
+     - 56,717
+   * - power, workload
+     - 85.2 mW
+     - 85.2 mW
+   * - ECO setup at 8.196 ns, slow
+     - +0.048 ns
+     - +0.048 ns
+   * - ECO touched instances
+     - 1
+     - 2
+
 Not run
 ~~~~~~~
 
-``signoff run --release`` needs the record of an earlier run and was not
-run on either revision. The kit's extra DRC rules and density rules were
-not run. The base of commit b11a09c, with clock gates left out of the
-split, has not been through the sign-off command.
+The kit's density rules were not run on either GDS.

@@ -26,57 +26,50 @@ across a configuration restart as well (runs: release 2.1).
 ![Routed block](runs/layout.png)
 
 The picture is of the base revision in the release 2.1 run (commit
-672a090). The die is 2.90 x 1.82 mm, with the four macro rows of the
+6b206d8). The die is 2.90 x 1.82 mm, with the four macro rows of the
 floorplan, the datapath in the center band and the crossing bus over the
 west gap.
 
-**Release 2.1 is not signed off.** In the release 2.1 run, `signoff run
-signoff/icic.toml` gave SIGNOFF PASS for the base at 117.5 MHz (29 checks),
-but the project's clock report misses the specification's register skew
-budget at every corner, so `signoff/pending` holds one row. `signoff run
-signoff/icic_eco.toml` gave SIGNOFF PASS for the ECO revision at 122 MHz
-(30 checks), which keeps the base's clock tree and so misses the same
-budget. Every other own check passes on both revisions with its fault run
-(layout, scan shift, reset, views, touched instances, abstract comparison).
-`signoff run --release` was not run on either revision: it compares its
-figures with a record written by an earlier run, and the run did not leave
-time for it. The kit's extra DRC rules and density rules were not run.
+**Release 2.1 is signed off.** One `make signoff SIGNOFF_ARGS=--record` in
+a clean clone of commit 6b206d8 gave SIGNOFF PASS for the base at
+117.5 MHz (29 checks) and for the ECO revision at 122 MHz (30 checks), and
+every own check passed on both revisions with its fault run (clock report,
+layout, scan shift, reset, views, touched instances, abstract comparison).
+`signoff run --release` then passed on both revisions in the same build
+folder (30 checks on the base, 31 on the ECO revision). The kit's extra DRC
+rules (862 rules, in the configurations of `make extra-drc` and `make
+eco-extra-drc`) passed on both GDS files of the
+run. The kit's density rules were not run.
 
 ## Targets and results
 
-Figures from the release 2.1 run. It started as one `make signoff` in a
-clean clone of commit 284b2e1 with an empty build folder. Its base missed
-the clock budget after the electrical round (runs: release 2.1), the run was
-stopped, the clone was moved to commit 672a090, which changes only
-`flow/post_route_electrical.tcl`, and `make signoff SIGNOFF_ARGS=--record`
-went on in the same folder from the electrical round, through fill, GDS,
-views, the sign-off command and the own checks of the base, and the ECO
-stage. `runs/signoff.csv` comes from that run. Commit b11a09c, after the
-run, changes the electrical round once more (section Closed and open), and
-the later commits change documents and run records only.
+Figures from the release 2.1 run: one `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit 6b206d8 with an empty build folder, which wrote
+`runs/signoff.csv`. The later commits change documents, run records and
+`signoff/pending` only.
 The sign-off command times every mode at the slow (1.08 V, 125 C), typical
 and fast corners on extracted parasitics with 5% OCV.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.237 ns at slow in func and mbist | met at 8.196 ns: setup +0.048 ns at slow in func and mbist (the base: -0.077 ns) | sign-off, slack |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | met, worst +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | sign-off, slack |
-| ECO touched instances | at most 4% of the base's standard cells | | 1 of 56,725 (0.002%): one buffer on the failing path resized from sg13g2_buf_2 to sg13g2_buf_4; no register, clock cell, clock load or macro changed | `make touched`; sign-off, frozen and goals |
-| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.119 ns at slow (bar 0.5 ns); black-box port slack of the views +1.464 ns setup, +0.209 ns hold | met; port register skew 0.119 ns; black-box port slack +1.150 ns setup, +0.209 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
+| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.236 ns at slow in func and mbist | met at 8.196 ns: setup +0.048 ns at slow in func and mbist (the base: -0.078 ns) | sign-off, slack |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.049 ns at slow and +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | met, worst +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | sign-off, slack |
+| ECO touched instances | at most 4% of the base's standard cells | | 2 of 56,717 (0.004%; the sign-off command reads 0.005%): one buffer on the failing path resized from sg13g2_buf_2 to sg13g2_buf_4 and one hold delay cell added; no register, clock cell, clock load or macro changed | `make touched`; sign-off, frozen and goals |
+| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.067 ns at slow (bar 0.5 ns); black-box port slack of the views +1.367 ns setup, +0.209 ns hold | met; port register skew 0.067 ns; black-box port slack +1.053 ns setup, +0.209 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
 | clock-pin slew | at most 150 ps at typical | met: 124.4 ps | the base's tree | sign-off, clocks |
-| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | **missed**: register skew 0.475 / 0.348 / 0.255 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns; met: mean insertion 2.890 ns at slow, gated minus free +0.027 / +0.021 / +0.003 ns, macro lead 0.493 / 0.360 / 0.275 ns | the base's tree | `make clock-report` |
+| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met: register skew 0.378 / 0.279 / 0.195 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns, mean insertion 2.886 ns at slow, gated minus free +0.019 / +0.016 / -0.001 ns, macro lead 0.488 / 0.357 / 0.274 ns | the base's tree | `make clock-report` |
 | slew, capacitance, fanout | Liberty limits | met in every mode and corner | met in every mode and corner | sign-off, electrical |
 | four-branch 8K symbol | under 28,000 cycles | 27,652 cycles, also across a restart in mid-symbol | the same RTL | bench runs `workload`, `restart_period` |
-| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 56,725 placed cells | 56,725 placed cells | sign-off, size and placement |
+| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 56,717 placed cells | 56,718 placed cells | sign-off, size and placement |
 | starting utilization | 53% at the floorplan | 53.04% on the fixed core; 54.00% at the first placement; 58.0% routed | 58.0% routed | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
 | routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.10 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | 5.10 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | sign-off, routing, antenna, drc, lvs |
 | static IR drop | within 3% per rail | VDD 0.139% (1.67 mV), VSS 0.126% (1.51 mV) | VDD 0.145% (1.73 mV), VSS 0.131% (1.57 mV) | sign-off, ir |
-| power | | 85.2 mW in the workload run at 8.51 ns, 33.7 mW of it in the clock network | 88.4 mW at 8.196 ns, 34.9 mW of it in the clock network | sign-off, power |
+| power | | 85.2 mW in the workload run at 8.51 ns, 33.6 mW of it in the clock network | 88.4 mW at 8.196 ns, 34.9 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | sign-off, gatesim, equiv, rtl |
 | bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
-| restart, source pause and status runs | each run fails on the release it was written for | `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt`, `selftest_status` pass on the RTL; `restart_period` fails on the release 2.0 RTL (symbol 4 period 28,312 cycles), the other four on the release 1.1 RTL (`make ci` in a clean clone of commit 284b2e1) | the same RTL | `make bench-extra`, `make bench-extra-fault` |
-| ISDB-T Mode 2 and Mode 3 on the RTL | every carrier as the model | 56,180 and 112,340 carriers, 0 errors; 200 errors each on the release 1.0 sequence (`make ci` in a clean clone of commit 284b2e1) | the same RTL | `make bench-isdbt`, `make bench-isdbt-fault` |
+| restart, source pause and status runs | each run fails on the release it was written for | `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt`, `selftest_status` pass on the RTL; `restart_period` fails on the release 2.0 RTL (symbol 4 period 28,312 cycles), the other four on the release 1.1 RTL (`make ci` in a clean clone of commit c160437) | the same RTL | `make bench-extra`, `make bench-extra-fault` |
+| ISDB-T Mode 2 and Mode 3 on the RTL | every carrier as the model | 56,180 and 112,340 carriers, 0 errors; 200 errors each on the release 1.0 sequence (`make ci` in a clean clone of commit c160437) | the same RTL | `make bench-isdbt`, `make bench-isdbt-fault` |
 | scan | 8 chains, 0 to 6 within 10%, chain 7 hclk | shift simulation passes on all 8 chains and fails on two exchanged flops | passes on all 8 chains; fails on two exchanged flops | `make scan-sim`, `make scan-sim-fault` |
 | no unknown control output after reset | four-state simulation | 29 control outputs known; fails on a flop whose reset is tied off | 29 control outputs known; fails on a tied-off reset | `make reset-x-sim`, `make reset-x-sim-fault` |
 | hand-off views | LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written at 8.51 ns and read back as a black box at three corners; the check fails on a model without one pin, on a model without the arcs of `mbist_mode` and on an SDC that holds `mbist_mode` | written at 8.196 ns and read back at three corners; the same three faults fail; LEF equal to the base's | `make views`, `make views-check`, `make views-check-fault`, `make lef-compare` |
@@ -101,29 +94,19 @@ CI.
 Closed: the pilot store ring, with which the block takes one carrier per
 cycle across a restart, and its bench run `restart_period`, which fails on
 the release 2.0 RTL; the specification and the interface describe the ring;
-the base from that RTL, signed off by the sign-off command in every mode
-and corner, with scan shift, reset, layout and views checks and their fault
-runs passing. Earlier releases closed the specification, the interface and
-the design review, the reference model, the testbench, the flow with its
-repair rounds on the extracted routed database, the ECO stage and its
-touched-instance count, `mbist_mode` timing, and the hand-off views with
-their read-back check.
+both revisions laid out from that RTL in one `make signoff` and signed off
+by the sign-off command in every mode and corner and by `signoff run
+--release`, with the clock report, scan shift, reset, layout, views,
+touched-instance and abstract checks and their fault runs passing, and
+the kit's extra DRC rules clean on both GDS files. Earlier
+releases closed the specification, the interface and the design review,
+the reference model, the testbench, the flow with its repair rounds on the
+extracted routed database, the ECO stage and its touched-instance count,
+`mbist_mode` timing, and the hand-off views with their read-back check.
 
 Open:
 
-- The clock report misses the register skew budget at every corner
-  (`signoff/pending`). The electrical round gave the clock gate of
-  coefficient macro 0's capture registers a buffer of its own for its
-  clock-pin slew, which delays the 64 registers behind it by one stage.
-  Commit b11a09c leaves clock gates out of that split. The round rerun with
-  it on the same post-route database gave a register skew of 0.378 / 0.279 /
-  0.195 ns and every clock figure inside the budget, but that base was not
-  taken through the sign-off command, the ECO or the own checks.
-- The release 2.1 run is not one `make signoff` from a clean checkout: it
-  was resumed at the electrical round after a change to that round (section
-  Targets and results). `signoff run --release` was not run on either
-  revision, and the kit's extra DRC rules (`make extra-drc`, `make
-  eco-extra-drc`) and density rules were not run.
+- The kit's density rules were not run on either GDS.
 - The testbench leaves one mutant uncaught: `queue_push` held at 1 in the
   completion flags of the delay line's symbol queue. It can only change the
   flag of a second queued symbol, and the queue never holds two symbols
