@@ -20,7 +20,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 PERIODS := 8.51 8.196
 
-.PHONY: synth floorplan pdn place cts groute route post-route final gds views views-check views-check-fault eco eco-gds eco-views base-gds base-views lef-compare clock-report cell-count prove-input touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts diodes groute route post-route final gds views views-check views-check-fault eco eco-gds eco-views base-gds base-views lef-compare clock-report cell-count prove-input touched touched-fault check-layout signoff layout-picture scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault timing early check-floorplan check-floorplan-fault check-flow-faults picture ci-flow clean-flow
 
 # The ISDB-T pilot sequence of release 1.0, for the bench's fault run
 # The file is replaced only when its content changes.
@@ -69,15 +69,21 @@ $(BUILD)/5_2_macro_clock.odb: $(BUILD)/5_1_cts.odb flow/macro_clock.tcl $(FLOW_C
 $(BUILD)/5_3_cts_repair.odb: $(BUILD)/5_2_macro_clock.odb flow/cts_repair.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/cts_repair.log | grep -E '^(repair|check):|Design area'
 
+# Antenna diodes beside the macros' pins, before global routing
+diodes: $(BUILD)/5_3_diodes.odb
+
+$(BUILD)/5_3_diodes.odb: $(BUILD)/5_3_cts_repair.odb flow/place_diodes.tcl flow/diodes.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/place_diodes.tcl 2>&1 | tee $(LOGS)/place_diodes.log | grep -E '^(diodes|check):|Design area'
+
 # Global and detailed routing, fill and the final database
 groute: $(BUILD)/5_4_groute.odb
 route: $(BUILD)/6_1_route.odb
 post-route: $(BUILD)/6_3_electrical.odb
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/5_4_groute.odb: $(BUILD)/5_3_cts_repair.odb flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(BUILD)/5_4_groute.odb: $(BUILD)/5_3_diodes.odb flow/groute.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(OPENROAD) flow/groute.tcl > $(LOGS)/groute.log 2>&1
-	grep -E '^(groute|check):|GRT-0101|ANT-0002|overflow' $(LOGS)/groute.log | tail -20
+	grep -E '^(groute|check|diodes|repair):|GRT-0101|ANT-0002|overflow' $(LOGS)/groute.log | tail -20
 
 $(BUILD)/6_1_route.odb: $(BUILD)/5_4_groute.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
@@ -90,25 +96,25 @@ POST_ROUTE_ROUND = \
 	ROUND=$(1) BALANCE=$(5) INPUT_STAGE=$(2) GUIDES=$(BUILD)/$(3).guide SPEF=$(BUILD)/reports/$(2).spef \
 	  OUTPUT_STAGE=$(4) REPAIR_GUIDES=$(BUILD)/$(6).guide \
 	  $(OPENROAD) flow/post_route.tcl > $(LOGS)/post_route_$(1).log 2>&1; \
-	status=$$?; grep -E '^(post_route|route|check|clock_balance):|Number of violations|ANT-0002' $(LOGS)/post_route_$(1).log | grep -vE 'clock_balance: .* (late|early) by' | tail -10; \
+	status=$$?; grep -E '^(post_route|route|check|clock_balance|diodes):|Number of violations|ANT-0002' $(LOGS)/post_route_$(1).log | grep -vE 'clock_balance: .* (late|early) by' | tail -10; \
 	exit $$status
-$(BUILD)/6_2_post_route.odb: $(BUILD)/6_1_route.odb flow/extract.tcl flow/post_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(BUILD)/6_2_post_route.odb: $(BUILD)/6_1_route.odb flow/extract.tcl flow/post_route.tcl flow/clock_balance.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@$(call POST_ROUTE_ROUND,1,6_1_route,route,6_2_post_route_1,1,route_repair_1)
 	@$(call POST_ROUTE_ROUND,2,6_2_post_route_1,route_repair_1,6_2_post_route_2,1,route_repair_2)
 	@$(call POST_ROUTE_ROUND,3,6_2_post_route_2,route_repair_2,6_2_post_route,0,route_repair)
 
 # One more round on a fresh extraction for the slew and capacitance misses
 # that sizing left: their nets are buffered at the driver
-$(BUILD)/6_3_electrical.odb: $(BUILD)/6_2_post_route.odb flow/extract.tcl flow/post_route_electrical.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(BUILD)/6_3_electrical.odb: $(BUILD)/6_2_post_route.odb flow/extract.tcl flow/post_route_electrical.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC_FILES)
 	STAGE=6_2_post_route SPEF=$(BUILD)/reports/6_2_post_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_6_2_post_route.log 2>&1
 	INPUT_STAGE=6_2_post_route GUIDES=$(BUILD)/route_repair.guide SPEF=$(BUILD)/reports/6_2_post_route.spef \
 	  OUTPUT_STAGE=6_3_electrical REPAIR_GUIDES=$(BUILD)/route_electrical.guide \
 	  $(OPENROAD) flow/post_route_electrical.tcl > $(LOGS)/post_route_electrical.log 2>&1; \
-	status=$$?; grep -E '^(electrical|route|check):|Number of violations|ANT-0002' $(LOGS)/post_route_electrical.log | tail -40; \
+	status=$$?; grep -E '^(electrical|route|check|diodes):|Number of violations|ANT-0002' $(LOGS)/post_route_electrical.log | tail -40; \
 	exit $$status
 
-$(BUILD)/6_final.odb: $(BUILD)/6_3_electrical.odb flow/finish.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^check:'
+$(BUILD)/6_final.odb: $(BUILD)/6_3_electrical.odb flow/finish.tcl flow/diodes.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^(check|diodes):'
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 $(BUILD)/route_repair.guide: $(BUILD)/6_2_post_route.odb ;
@@ -234,7 +240,7 @@ define eco_timing
 endef
 
 ifneq ($(BUILD),$(ECO))
-$(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_electrical.guide eco/round.tcl eco/timing.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_electrical.guide eco/round.tcl eco/timing.tcl flow/extract.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(ECO)/reports $(ECO)/logs
 	input=$(BASE)/6_final.odb; guides=$(BASE)/route_electrical.guide; \
 	for round in $(ECO_ROUNDS); do \
@@ -242,7 +248,7 @@ $(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_electrical.guide eco/round
 	  $(call eco_timing,$$input,$(ECO)/round_$$round.spef,round $$round before,round_$${round}); \
 	  ICIC_BUILD_DIR=$(ECO) ROUND=$$round ECO_DIR=$(ECO) ECO_INPUT=$$input ECO_GUIDES=$$guides ECO_SPEF=$(ECO)/round_$$round.spef \
 	    ECO_OUTPUT=$(ECO)/round_$$round.odb $(OPENROAD) eco/round.tcl > $(ECO)/logs/round_$$round.log 2>&1; \
-	  grep -E '^(eco|route):|Number of violations' $(ECO)/logs/round_$$round.log; \
+	  grep -E '^(eco|route|diodes):|Number of violations' $(ECO)/logs/round_$$round.log; \
 	  input=$(ECO)/round_$$round.odb; guides=$(ECO)/round_$$round.guide; \
 	done; \
 	DB=$$input SPEF=$(ECO)/final.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_final.log 2>&1; \
@@ -287,7 +293,7 @@ touched-fault: $(ECO)/6_final.odb scripts/touched_instances.tcl eco/fault_touche
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ECO_CONFIG ?= signoff/icic_eco.toml
-OWN_CHECKS := clock-report check-layout scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault views-check views-check-fault
+OWN_CHECKS := clock-report check-layout macro-diodes macro-diodes-fault scan-sim scan-sim-fault reset-x-sim reset-x-sim-fault views-check views-check-fault
 .PHONY: signoff-base signoff-eco signoff-compare
 signoff:
 	status=0; \
@@ -334,6 +340,56 @@ eco-extra-drc: eco-gds
 	grep -qx 'extra_rules = true' build/extra_drc/icic_eco_extra_rules.toml
 	grep -qx 'name = "icic_eco_extra_rules"' build/extra_drc/icic_eco_extra_rules.toml
 	signoff run build/extra_drc/icic_eco_extra_rules.toml --only drc -D base_cells=$$(cat $(ECO)/base_cells.txt) 2>&1 | tee build/extra_drc/icic_eco.log
+
+# A diode of its own beside every macro input and every gate that a macro
+# output drives, on the final database
+.PHONY: macro-diodes macro-diodes-fault antenna-strict eco-antenna-strict
+macro-diodes: $(BUILD)/6_final.odb scripts/check_diodes.tcl flow/diodes.tcl
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_diodes.tcl > $(LOGS)/macro_diodes.log 2>&1; \
+	status=$$?; grep -E '^macro_diodes:' $(LOGS)/macro_diodes.log || status=1; exit $$status
+
+# The same on a copy with the diode of one address pin removed
+macro-diodes-fault: $(BUILD)/6_final.odb scripts/check_diodes.tcl scripts/fault_diode.tcl flow/diodes.tcl
+	@mkdir -p $(LOGS) $(BUILD)/fault
+	FAULT_INPUT=$(BUILD)/6_final.odb FAULT_OUTPUT=$(BUILD)/fault/diode_removed.odb \
+	  $(OPENROAD) scripts/fault_diode.tcl > $(LOGS)/fault_diode.log 2>&1
+	grep '^fault_diode:' $(LOGS)/fault_diode.log
+	if CHECK_DB=$(BUILD)/fault/diode_removed.odb $(OPENROAD) scripts/check_diodes.tcl > $(LOGS)/macro_diodes_fault.log 2>&1; then \
+	  echo "macro-diodes-fault: the check passed a pin without its diode"; exit 1; \
+	fi
+	grep -x 'macro_diodes: no diode within reach of u_pilot_store.u_pilot_ram_b0_k1.u_macro/A_ADDR\[4\]' $(LOGS)/macro_diodes_fault.log
+	grep -x 'macro_diodes: FAIL' $(LOGS)/macro_diodes_fault.log
+	@echo "macro-diodes-fault: the check failed on the pin without its diode, as it must"
+
+# The kit's antenna rules read strictly on each revision's GDS: a driver or
+# a diode counts only from the layer that joins it, and the metal and gates
+# inside the macros count. The deck is a run-time copy of the kit's, written
+# to the build folder by scripts/strict_antenna.sh. It takes more than half
+# an hour, so it runs outside make signoff, once on each GDS.
+antenna-strict: gds scripts/strict_antenna.sh scripts/antenna_report.py
+	scripts/strict_antenna.sh $(BUILD)/6_final.gds build/antenna_strict/icic
+
+eco-antenna-strict: eco-gds scripts/strict_antenna.sh scripts/antenna_report.py
+	scripts/strict_antenna.sh $(ECO)/6_final.gds build/antenna_strict/icic_eco
+
+# The same reading on three small layouts: a gate under a Metal3 plate at a
+# ratio of about 319 must fail bare, pass with a diode joined on Metal1, and
+# fail with the diode joined only through Metal4
+ANTENNA_FAULT := build/antenna_strict/fault
+.PHONY: antenna-strict-fault
+antenna-strict-fault: scripts/strict_antenna.sh scripts/antenna_report.py scripts/antenna_fault_gds.py
+	$(PYTHON_EXE) scripts/antenna_fault_gds.py $(ANTENNA_FAULT)
+	if scripts/strict_antenna.sh $(ANTENNA_FAULT)/bare.gds $(ANTENNA_FAULT)/bare > $(ANTENNA_FAULT)/bare.log 2>&1; then \
+	  echo "antenna-strict-fault: the run passed a gate with no diode"; exit 1; fi
+	grep -E '^antenna_strict: Ant.b_Metal3 at .* ratio 318.8$$' $(ANTENNA_FAULT)/bare.log
+	scripts/strict_antenna.sh $(ANTENNA_FAULT)/diode.gds $(ANTENNA_FAULT)/diode > $(ANTENNA_FAULT)/diode.log 2>&1 \
+	  || { echo "antenna-strict-fault: the run failed a gate with a diode joined on Metal1"; cat $(ANTENNA_FAULT)/diode.log; exit 1; }
+	grep -x 'antenna_strict: PASS' $(ANTENNA_FAULT)/diode.log
+	if scripts/strict_antenna.sh $(ANTENNA_FAULT)/high.gds $(ANTENNA_FAULT)/high > $(ANTENNA_FAULT)/high.log 2>&1; then \
+	  echo "antenna-strict-fault: the run passed a gate whose diode is joined only through Metal4"; exit 1; fi
+	grep -E '^antenna_strict: Ant.b_Metal3 at .* ratio 318.8$$' $(ANTENNA_FAULT)/high.log
+	@echo "antenna-strict-fault: the run failed both gates without a diode on Metal3 and passed the one with it, as it must"
 
 # Scan shift through every chain of the final netlist
 scan-sim: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
@@ -465,7 +521,7 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
-ci: model-test bench bench-isdbt bench-isdbt-fault bench-extra bench-extra-fault ci-flow
+ci: model-test bench bench-isdbt bench-isdbt-fault bench-extra bench-extra-fault antenna-strict-fault ci-flow
 
 # ISDB-T Mode 2 and Mode 3 on the RTL. The sign-off bench holds twelve runs
 # at most, so these two cases run in a Verilator build of their own; the

@@ -1,6 +1,7 @@
 # icic timing ECO round on the routed database
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/diodes.tcl
 set round $::env(ROUND)
 set eco_dir $::env(ECO_DIR)
 read_db $::env(ECO_INPUT)
@@ -155,6 +156,7 @@ upsize_electrical_drivers 1
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_pin_swap -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+place_macro_diodes
 report_slack "repaired, new wires estimated"
 report_checks -path_delay max -group_path_count 20 -format end -scene slow > $eco_dir/round_${round}_paths_after.rpt
 legalize_new_cells $before
@@ -166,6 +168,7 @@ filler_placement $fill_cells
 check_placement
 global_connect
 check_supplies
+report_macro_diodes
 write_db $::env(ECO_OUTPUT)
 write_def [file rootname $::env(ECO_OUTPUT)].def
 write_verilog -remove_cells [list {*}$fill_cells] [file rootname $::env(ECO_OUTPUT)].v

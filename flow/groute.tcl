@@ -1,7 +1,8 @@
 # icic global routing, timing and antenna repair
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage 5_3_cts_repair
+source flow/diodes.tcl
+load_stage 5_3_diodes
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $repair_period
@@ -30,10 +31,13 @@ report_slack "after global routing"
 # Repair slew, capacitance, setup and hold on the routing estimate, then route again
 # Wires read slower here than on the placement estimate. The repair runs
 # outside an incremental routing, which stopped with GRT-0229 on this block.
+set held [hold_diode_fanout_nets]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+release_nets $held
 repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+place_macro_diodes
 detailed_placement
 check_placement
 global_connect
@@ -48,6 +52,7 @@ global_connect
 check_antennas
 report_slack "after antenna repair"
 report_design_area
+report_macro_diodes
 
 check_supplies
 write_guides $build_dir/route.guide

@@ -1,6 +1,7 @@
 # icic electrical round on the extracted routed database
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/diodes.tcl
 load_stage $::env(INPUT_STAGE)
 read_guides $::env(GUIDES)
 set_routing_layers -signal $route_layers -clock $route_layers
@@ -213,6 +214,7 @@ report_slack "buffered, new wires estimated"
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+place_macro_diodes
 report_slack "repaired, new wires estimated"
 legalize_new_cells $before
 global_connect
@@ -221,4 +223,5 @@ check_placement
 global_connect
 check_supplies
 report_design_area
+report_macro_diodes
 write_db $build_dir/$::env(OUTPUT_STAGE).odb
