@@ -162,7 +162,9 @@ proc macro_diode_site_map {} {
 # Put a diode beside each pin that has none, on the pin's net
 # A macro pin's diode goes on the free site nearest to the pin outside the
 # halo, and a gate's diode on the free site nearest to the gate, so that no
-# other cell moves; the caller ties the supplies.
+# other cell moves. The diode is locked there: a later legalization in the
+# global routing stage had moved one of them out of reach. The caller ties
+# the supplies.
 proc place_macro_diodes {} {
   global antenna_diode
   set block [ord::get_db_block]
@@ -210,7 +212,7 @@ proc place_macro_diodes {} {
     [$diode findITerm A] connect [$iterm getNet]
     $diode setOrient $orient
     $diode setLocation [expr {$origin + $site * $pitch}] $row_y
-    $diode setPlacementStatus PLACED
+    $diode setPlacementStatus LOCKED
   }
   puts "diodes: [llength $misses] diodes added beside macro pins and the gates that macros drive, $far of them beyond reach"
   return [llength $misses]
