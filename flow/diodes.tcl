@@ -1,10 +1,10 @@
 # icic antenna diodes at the macros' pins
 #
-# The kit's antenna rule counts a driver's or a diode's diffusion only from
-# the layer on which it joins the gate's metal. A macro input is joined to
-# its driver only where the route rises to it, and the GDS adds the metal
-# and gates inside the macro, which the macro's abstract and check_antennas
-# do not see: the macro's own wire takes up to 41% of the limit. Every macro
+# The kit's antenna rule, read strictly, counts a driver's or a diode's
+# diffusion only from the layer on which it joins the gate's metal. A macro
+# input is joined to its driver only where the route rises to it, and the
+# GDS adds the metal and gates inside the macro, which check_antennas does
+# not count: the macro's own wire takes up to 41% of the limit. Every macro
 # input, and every gate input that a macro output drives, therefore gets a
 # diode of its own beside it. The diode stage places them before global
 # routing, and each later repair that rebuilds nets places them again where
@@ -12,7 +12,7 @@
 
 # A diode serves a pin when it lies on the pin's net within this distance
 # of the pin (um). The halo keeps it at least 10 um from a macro's edge, and
-# beside the delay-line macros, whose 220 inputs face the dense center band,
+# beside the delay-line macros, whose 218 inputs face the dense center band,
 # the nearest free sites of some pins lie 50 um away.
 set macro_diode_reach 60.0
 
@@ -162,9 +162,8 @@ proc macro_diode_site_map {} {
 # Put a diode beside each pin that has none, on the pin's net
 # A macro pin's diode goes on the free site nearest to the pin outside the
 # halo, and a gate's diode on the free site nearest to the gate, so that no
-# other cell moves. The diode is locked there: a later legalization in the
-# global routing stage had moved one of them out of reach. The caller ties
-# the supplies.
+# other cell moves. The diode is locked there, so that every later
+# legalization moves the other cells instead. The caller ties the supplies.
 proc place_macro_diodes {} {
   global antenna_diode
   set block [ord::get_db_block]
