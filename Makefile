@@ -362,6 +362,15 @@ macro-diodes-fault: $(BUILD)/6_final.odb scripts/check_diodes.tcl scripts/fault_
 	grep -x 'macro_diodes: FAIL' $(LOGS)/macro_diodes_fault.log
 	@echo "macro-diodes-fault: the check failed on the pin without its diode, as it must"
 
+# For each macro input with a macro diode, the lowest metal on which the
+# routed wires join the diode to the pin: a report, which reads route wires
+# only (scripts/diode_join_layers.py)
+.PHONY: diode-join-layers
+diode-join-layers: $(BUILD)/6_final.odb scripts/diode_join_layers.tcl scripts/diode_join_layers.py
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	DB=$(BUILD)/6_final.odb DIODE_PINS=$(BUILD)/reports/diode_pins.txt $(OPENROAD) scripts/diode_join_layers.tcl > $(LOGS)/diode_join_layers.log 2>&1
+	python3 scripts/diode_join_layers.py $(BUILD)/6_final.def $(BUILD)/reports/diode_pins.txt | tee $(BUILD)/reports/diode_join_layers.txt
+
 # The kit's antenna rules read strictly on each revision's GDS: a driver or
 # a diode counts only from the layer that joins it, and the metal and gates
 # inside the macros count. The deck is a run-time copy of the kit's, written
