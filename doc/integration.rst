@@ -46,18 +46,18 @@ length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
 .. table:: Static IR drop inside the block, fed at every strap (sign-off,
-   the release 2.1 run, commit 6b206d8)
+   the run of commit d06a1d8)
 
    ========  ======  =========  =========  ===========================
    revision  rail    drop       limit      worst instance
    ========  ======  =========  =========  ===========================
-   base      VDD     0.139 %    3 %        hold26198
+   base      VDD     0.133 %    3 %        hold26198
                                            (1043.7, 1799.6)
-   base      VSS     0.126 %    3 %        wire5320
+   base      VSS     0.117 %    3 %        wire5320
                                            (956.6, 1802.8)
-   ECO       VDD     0.145 %    3 %        hold26198
+   ECO       VDD     0.139 %    3 %        hold26198
                                            (1043.7, 1799.6)
-   ECO       VSS     0.131 %    3 %        wire5320
+   ECO       VSS     0.121 %    3 %        wire5320
                                            (956.6, 1802.8)
    ========  ======  =========  =========  ===========================
 
@@ -76,24 +76,24 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, the release 2.1 run, commit 6b206d8)
+   clock-report, the run of commit d06a1d8)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
-   core_clk mean insertion             2.886 ns   1.887 ns   1.325 ns
-   core_clk register skew              0.378 ns   0.279 ns   0.195 ns
-   gated minus free branches, mean     0.019 ns   0.016 ns   -0.001 ns
-   core_clk port registers, skew       0.090 ns   0.070 ns   0.057 ns
-   core_clk macro clock pins, mean     2.398 ns   1.530 ns   1.051 ns
-   macro branch lead                   0.488 ns   0.357 ns   0.274 ns
-   hclk mean insertion                 0.852 ns   0.533 ns   0.347 ns
-   hclk register skew                  0.031 ns   0.019 ns   0.014 ns
+   core_clk mean insertion             2.938 ns   1.898 ns   1.316 ns
+   core_clk register skew              0.376 ns   0.269 ns   0.214 ns
+   gated minus free branches, mean     0.018 ns   0.016 ns   -0.002 ns
+   core_clk port registers, skew       0.077 ns   0.054 ns   0.052 ns
+   core_clk macro clock pins, mean     2.349 ns   1.488 ns   1.013 ns
+   macro branch lead                   0.589 ns   0.410 ns   0.303 ns
+   hclk mean insertion                 0.803 ns   0.503 ns   0.329 ns
+   hclk register skew                  0.027 ns   0.017 ns   0.012 ns
    ==================================  =========  =========  =========
 
 Every figure lies inside the specification's clock budget. The
-worst clock-pin slew is 124.4 ps at the typical corner (limit 150 ps), and
-the sign-off command's port-register skew is 0.067 ns at slow. The 14
+worst clock-pin slew is 126.3 ps at the typical corner (limit 150 ps), and
+the sign-off command's port-register skew is 0.079 ns at slow. The 14
 macros hang on a branch of their own that arrives earlier than the
 registers, which widens the macro read paths and covers most of the hold
 time at the macro inputs. After detailed routing the flow balances the gated
@@ -122,14 +122,14 @@ one-instance top and times it against the hand-off SDC of the functional
 mode.
 
 .. table:: Port slack of the base revision's black box in the functional
-   mode at 8.51 ns (make views-check, the release 2.1 run, commit 6b206d8)
+   mode at 8.51 ns (make views-check, the run of commit d06a1d8)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
    ======  ==========  ==========  ================
-   slow    +1.367 ns   +0.656 ns   602 of 621
-   typ     +2.658 ns   +0.365 ns   602 of 621
-   fast    +3.222 ns   +0.209 ns   602 of 621
+   slow    +1.272 ns   +0.665 ns   602 of 621
+   typ     +2.637 ns   +0.369 ns   602 of 621
+   fast    +3.237 ns   +0.209 ns   602 of 621
    ======  ==========  ==========  ================
 
 Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
@@ -190,13 +190,10 @@ the base hold for the ECO revision too.
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
 counts them against the base, fill cells left out.
 
-On the release 2.1 run (commit 6b206d8) the routed base missed 8.196 ns
-by 0.078 ns at slow. The first round resized one buffer on that path
-(sg13g2_buf_2 to sg13g2_buf_4) and added one hold cell, and the revision
-met 8.196 ns in every mode and corner (setup +0.048 ns at slow in func and
-mbist, hold +0.051 ns at fast). The ECO touched 2 of the base's 56,717
-standard-cell instances, none of them a register, a clock cell, a clock
-load or a macro. The second and third rounds found nothing to change. Use the ECO revision's Liberty models and SDC views for a
+On the run of commit d06a1d8 the routed base met 8.196 ns already (setup
++0.012 ns at slow in func and mbist, hold +0.057 ns at fast), so the three
+rounds found nothing to change: the ECO touched 0 of the base's 61,481
+standard-cell instances, and the revision's DEF equals the base's. Use the ECO revision's Liberty models and SDC views for a
 chip that runs the core at 122 MHz.
 
 Test

@@ -50,6 +50,8 @@ release 2.0 at 8.196 ns (ECO)   sign-off          +0.035      0.00          +0.0
 2.1 base 672a090, ECO           sign-off          +0.048      0.00          +0.051        0         0      2,998,474
 release 2.1, commit 6b206d8     sign-off          +0.236      0.00          +0.051        0         0      2,998,287
 release 2.1 at 8.196 ns (ECO)   sign-off          +0.048      0.00          +0.051        0         0      2,998,309
+macro diodes, commit d06a1d8    sign-off          +0.326      0.00          +0.057        0         0      3,024,322
+macro diodes at 8.196 ns (ECO)  sign-off          +0.012      0.00          +0.057        0         0      3,024,322
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -82,11 +84,17 @@ clock budget's register skew. The row of commit b11a09c reruns the
 electrical round on a copy of the same post-route database (runs: release
 2.1, Clock gates left out of the split) and stops there. The release rows
 come from one ``make signoff`` in a clean clone of commit 6b206d8. Its base
-holds +0.051 ns at fast and +0.049 ns at slow.
+holds +0.051 ns at fast and +0.049 ns at slow. The macro diode rows come
+from one ``make signoff`` at commit d06a1d8, whose stages up to the
+clock-tree repair were built at commit 06ab998 from the same inputs (runs:
+antenna diodes at the macro pins); its routed base met 8.196 ns, so the ECO
+rounds changed nothing. Both GDS files of that run fail the strict antenna
+reading, which is not part of this table.
 
 Records
 -------
 
+- Antenna diodes at the macro pins
 - Release 2.1: the pilot store ring in place of the restart hold
 - Release 2.0: three RTL faults and the timing of mbist_mode
 - Release 1.1: metal-only fix of the pilot sequence tap

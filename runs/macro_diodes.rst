@@ -70,4 +70,105 @@ inputs of the two delay-line macros, whose 218 inputs face the dense
 center band, lie about 50 um from the pin. The global routing stage added
 4 more after its hold repair.
 
-RUN_RESULTS
+Run
+---
+
+One ``make signoff SIGNOFF_ARGS=--record`` at commit d06a1d8, 8 threads,
+in a clone whose stages up to the clock-tree repair had been built at
+commit 06ab998 from the same inputs (the later commits change no file that
+those stages read). The stages at 8.196 ns, the period that the flow
+repairs to:
+
+.. code-block:: text
+
+   diodes: 4804 diodes added beside macro pins and the gates that macros drive, 0 of them beyond reach
+   groute: after antenna repair at 8.196 ns: setup WNS -0.831 ns TNS -10.22 ns (slow), hold WNS 0.080 ns (slow) 0.014 ns (fast)
+   post_route: round 3 routed at 8.196 ns: setup WNS -0.119 ns TNS -0.28 ns (slow), hold WNS 0.092 ns (slow) 0.032 ns (fast), 1 slew or capacitance violations
+   electrical: repaired, new wires estimated at 8.196 ns: setup WNS 0.012 ns TNS 0.00 ns (slow), hold WNS 0.092 ns (slow) 0.057 ns (fast), 0 slew or capacitance violations
+   diodes: 4804 of 4804 macro inputs and gates driven by macros have a diode of their own within 60.0 um
+
+Global routing ended with no overflow, and detailed routing with 0
+violations. The routed base met 8.196 ns already, so the three ECO rounds
+changed nothing: ``make touched`` counts 0 of 61,481 instances, and the ECO
+revision's DEF equals the base's.
+
+.. code-block:: text
+
+   SIGNOFF PASS icic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS icic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Base at 8.51 ns: setup +0.326 ns at slow (func and mbist), hold +0.057 ns
+at fast and +0.092 ns at slow, IR drop 0.133% (VDD) and 0.117% (VSS),
+85.1 mW, 61,481 placed cells (4,764 more than release 2.1; 4,808 of them
+are macro diodes), standard-cell area 1,081,393 um2. ECO revision at 8.196 ns:
+setup +0.012 ns, hold +0.057 ns, IR drop 0.139% and 0.121%, 88.3 mW. The
+own checks passed on both revisions with their fault runs, and
+``macro-diodes-fault`` failed as it must:
+
+.. code-block:: text
+
+   macro_diodes: 4804 of 4804 macro inputs and gates driven by macros have a diode of their own within 60.0 um
+   macro_diodes: PASS
+   fault_diode: 1 diodes removed beside u_pilot_store.u_pilot_ram_b0_k1.u_macro/A_ADDR[4]
+   macro_diodes: no diode within reach of u_pilot_store.u_pilot_ram_b0_k1.u_macro/A_ADDR[4]
+   macro_diodes: FAIL
+
+Strict antenna reading
+----------------------
+
+``scripts/strict_antenna.sh`` on both GDS files of the run (23 and 24
+minutes, 4 threads each), the same on both:
+
+.. code-block:: text
+
+   antenna_strict: Ant.b_Metal4 at (1141.13, 1081.80)-(1141.26, 1082.80) um ratio 200.1
+   antenna_strict: Ant.b_Metal4 at (1141.39, 1083.53)-(1141.52, 1084.27) um ratio 200.1
+   antenna_strict: Ant.b_Metal4 at (1589.82, 795.31)-(1589.94, 796.29) um ratio 205.2
+   antenna_strict: Ant.b_Metal4 at (1589.82, 793.71)-(1589.94, 794.27) um ratio 205.2
+   antenna_strict: 47 rules, 16 markers
+   antenna_strict: FAIL
+
+The 16 markers are two gates, each over the limit from Metal4 on (the
+reading sums the layers, so each gate is marked again on Metal5,
+TopMetal1 and TopMetal2). ``u_pilot_ram_b0_k1`` ``A_ADDR[4]`` is not among
+them. Both are misses against the limit of 200:
+
+- 205.2: an input gate inside ``u_delay.u_delay_ram_1``, under the pin
+  ``A_DIN[25]`` (net ``net26987``). Its diode ``macro_diode_1736`` lies
+  30 um from the pin, and the router joined it to the net only on Metal5:
+  the pin's wire runs on Metal2, Metal3 and Metal4 to the driver
+  ``wire26997`` and reaches the diode through a Metal5 jump.
+  ``check_antennas -net net26987`` reads a cumulative ratio of 195.04 on
+  Metal4 against 200 and passes it, because it counts the pin's gate area
+  from the macro's LEF but none of the metal inside the macro.
+- 200.1: the D input of ``u_mbist.stage_fold[29]_reg`` (net ``net12090``),
+  driven from ``place12090`` about 800 um away. It is not a macro net.
+
+``make diode-join-layers`` on the base reads, for each of the 3,844 macro
+inputs, the lowest metal whose route wires join the pin to one of its
+diodes:
+
+.. code-block:: text
+
+   diode_join: 478 macro inputs join a diode first on Metal2
+   diode_join: 2954 macro inputs join a diode first on Metal3
+   diode_join: 264 macro inputs join a diode first on Metal4
+   diode_join: 78 macro inputs join a diode first on Metal5
+   diode_join: 70 macro inputs: not joined by route wires
+
+The last 70 are joined through the pin metal of another cell (the one
+read by hand, ``u_coef_ram_b0`` ``A_BIST_BM[21]``, reaches its diode
+through the output pin of its self-test buffer), which the report does not
+read. A diode joined on Metal4 or Metal5 protects nothing below it, so 342
+macro inputs rely on their wire being short.
+
+EXP_RESULTS
+
+Not run
+-------
+
+- The kit's extra DRC rules and its density rules were not run on the GDS
+  files of this run.
+- The strict reading was not rerun on the release 2.1 GDS files, whose
+  databases were not rebuilt here; the 246 above is from the run outside
+  this project.

@@ -148,7 +148,9 @@ def main(def_path, pins_path):
         best = min(found) if found else None
         label = LAYERS[best] if best is not None else "not joined by route wires"
         counts[label] += 1
-        if best is None or best >= 3:
+        if best is None:
+            print(f"diode_join: {pin} (net {net}) is not joined to a diode by route wires")
+        elif best >= 3:
             print(f"diode_join: {pin} (net {net}) joins its nearest diode on {label}")
     for label in LAYERS[1:]:
         print(f"diode_join: {counts[label]} macro inputs join a diode first on {label}")

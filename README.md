@@ -21,51 +21,54 @@ Cancellation performance).
 
 Both revisions are laid out from the RTL of release 2.1, in which each
 branch's pilot store is a ring, so the block takes one carrier per cycle
-across a configuration restart as well (runs: release 2.1).
+across a configuration restart as well (runs: release 2.1). Every macro
+input, and every gate that a macro output drives, has an antenna diode of
+its own beside it (runs: antenna diodes at the macro pins).
 
 ![Routed block](runs/layout.png)
 
-The picture is of the base revision in the release 2.1 run (commit
-6b206d8). The die is 2.90 x 1.82 mm, with the four macro rows of the
+The picture is of the base revision in the run of commit d06a1d8. The die is 2.90 x 1.82 mm, with the four macro rows of the
 floorplan, the datapath in the center band and the crossing bus over the
 west gap.
 
-**Release 2.1 is signed off.** One `make signoff SIGNOFF_ARGS=--record` in
-a clean clone of commit 6b206d8 gave SIGNOFF PASS for the base at
-117.5 MHz (29 checks) and for the ECO revision at 122 MHz (30 checks), and
-every own check passed on both revisions with its fault run (clock report,
-layout, scan shift, reset, views, touched instances, abstract comparison).
-`signoff run --release` then passed on both revisions in the same build
-folder (30 checks on the base, 31 on the ECO revision). The kit's extra DRC
-rules (862 rules, in the configurations of `make extra-drc` and `make
-eco-extra-drc`) passed on both GDS files of the
-run. The kit's density rules were not run.
+**Both revisions are signed off by the sign-off command; the strict
+antenna reading is open.** One `make signoff SIGNOFF_ARGS=--record` at
+commit d06a1d8 gave SIGNOFF PASS for the base at 117.5 MHz (29 checks) and
+for the ECO revision at 122 MHz (30 checks), and every own check passed on
+both revisions with its fault run (clock report, layout, macro diodes,
+scan shift, reset, views, touched instances, abstract comparison). The
+kit's antenna rules read strictly (`make antenna-strict`, `make
+eco-antenna-strict`) fail on both GDS files: two gates read 205.2 and
+200.1 against 200 (section Closed and open). `signoff run --release`, the
+kit's extra DRC rules and its density rules were not run on this layout.
 
 ## Targets and results
 
-Figures from the release 2.1 run: one `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit 6b206d8 with an empty build folder, which wrote
-`runs/signoff.csv`. The later commits change documents, run records and
-`signoff/pending` only.
+Figures from the run of commit d06a1d8: one `make signoff
+SIGNOFF_ARGS=--record` at 8 threads, which wrote `runs/signoff.csv`. Its
+stages up to the clock-tree repair were built in the same folder at commit
+06ab998, from inputs that the later commits do not change. The later
+commits add the diode-join report and change documents only.
 The sign-off command times every mode at the slow (1.08 V, 125 C), typical
 and fast corners on extracted parasitics with 5% OCV.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.236 ns at slow in func and mbist | met at 8.196 ns: setup +0.048 ns at slow in func and mbist (the base: -0.078 ns) | sign-off, slack |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.049 ns at slow and +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | met, worst +0.051 ns at fast (func and mbist), +0.052 ns in scan_shift | sign-off, slack |
-| ECO touched instances | at most 4% of the base's standard cells | | 2 of 56,717 (0.004%; the sign-off command reads 0.005%): one buffer on the failing path resized from sg13g2_buf_2 to sg13g2_buf_4 and one hold delay cell added; no register, clock cell, clock load or macro changed | `make touched`; sign-off, frozen and goals |
-| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.067 ns at slow (bar 0.5 ns); black-box port slack of the views +1.367 ns setup, +0.209 ns hold | met; port register skew 0.067 ns; black-box port slack +1.053 ns setup, +0.209 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
-| clock-pin slew | at most 150 ps at typical | met: 124.4 ps | the base's tree | sign-off, clocks |
-| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met: register skew 0.378 / 0.279 / 0.195 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns, mean insertion 2.886 ns at slow, gated minus free +0.019 / +0.016 / -0.001 ns, macro lead 0.488 / 0.357 / 0.274 ns | the base's tree | `make clock-report` |
+| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.326 ns at slow in func and mbist | met at 8.196 ns: setup +0.012 ns at slow in func and mbist, with no ECO change (the base meets 8.196 ns) | sign-off, slack |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.057 ns at fast (every mode) and +0.092 ns at slow | met, worst +0.057 ns at fast and +0.092 ns at slow | sign-off, slack |
+| ECO touched instances | at most 4% of the base's standard cells | | 0 of 61,481: the three rounds found nothing to change, and the revision's DEF equals the base's | `make touched`; sign-off, frozen and goals |
+| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.079 ns at slow (bar 0.5 ns); black-box port slack of the views +1.272 ns setup, +0.209 ns hold | met; port register skew 0.079 ns; black-box port slack +0.958 ns setup, +0.209 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
+| clock-pin slew | at most 150 ps at typical | met: 126.3 ps | the base's tree | sign-off, clocks |
+| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met: register skew 0.376 / 0.269 / 0.214 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns, mean insertion 2.938 ns at slow, gated minus free +0.018 / +0.016 / -0.002 ns, macro lead 0.589 / 0.410 / 0.303 ns | the base's tree | `make clock-report` |
 | slew, capacitance, fanout | Liberty limits | met in every mode and corner | met in every mode and corner | sign-off, electrical |
 | four-branch 8K symbol | under 28,000 cycles | 27,652 cycles, also across a restart in mid-symbol | the same RTL | bench runs `workload`, `restart_period` |
-| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 56,717 placed cells | 56,718 placed cells | sign-off, size and placement |
-| starting utilization | 53% at the floorplan | 53.04% on the fixed core; 54.00% at the first placement; 58.0% routed | 58.0% routed | `make check-layout`; sign-off, placement |
+| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 61,481 placed cells, 4,808 of them macro diodes | 61,481 placed cells | sign-off, size and placement |
+| starting utilization | 53% at the floorplan | 53.04% on the fixed core; 54.00% at the first placement; 58.5% routed | 58.5% routed | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
-| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.10 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | 5.10 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | sign-off, routing, antenna, drc, lvs |
-| static IR drop | within 3% per rail | VDD 0.139% (1.67 mV), VSS 0.126% (1.51 mV) | VDD 0.145% (1.73 mV), VSS 0.131% (1.57 mV) | sign-off, ir |
-| power | | 85.2 mW in the workload run at 8.51 ns, 33.6 mW of it in the clock network | 88.4 mW at 8.196 ns, 34.9 mW of it in the clock network | sign-off, power |
+| routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.14 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | the same | sign-off, routing, antenna, drc, lvs |
+| antenna, the kit's rule read strictly | cumulative metal over gate area at most 200 | missed: two gates at 205.2 (inside `u_delay_ram_1` under `A_DIN[25]`) and 200.1 (D of `u_mbist.stage_fold[29]_reg`); 4,804 of 4,804 macro inputs and macro-driven gates have their own diode within 60 um | missed: the same two gates | `make antenna-strict`, `make eco-antenna-strict`, `make macro-diodes` |
+| static IR drop | within 3% per rail | VDD 0.133% (1.60 mV), VSS 0.117% (1.40 mV) | VDD 0.139% (1.66 mV), VSS 0.121% (1.45 mV) | sign-off, ir |
+| power | | 85.1 mW in the workload run at 8.51 ns, 33.6 mW of it in the clock network | 88.3 mW at 8.196 ns, 34.8 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | sign-off, gatesim, equiv, rtl |
 | bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
 | restart, source pause and status runs | each run fails on the release it was written for | `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt`, `selftest_status` pass on the RTL; `restart_period` fails on the release 2.0 RTL (symbol 4 period 28,312 cycles), the other four on the release 1.1 RTL (`make ci` in a clean clone of commit c160437) | the same RTL | `make bench-extra`, `make bench-extra-fault` |
@@ -76,8 +79,12 @@ and fast corners on extracted parasitics with 5% OCV.
 
 ## Earlier releases
 
-Release 1.0 is commit ca18eb9, release 1.1 commit 7df3aa1 and release 2.0
-commit 9e54b1f; each signed off both revisions with the sign-off command. Release 1.1 corrected the
+Release 1.0 is commit ca18eb9, release 1.1 commit 7df3aa1, release 2.0
+commit 9e54b1f and release 2.1 commit 06ab998; each signed off both
+revisions with the sign-off command. The layout of release 2.1 has no
+macro diodes, and the strict antenna reading of its GDS files finds
+`u_pilot_ram_b0_k1` `A_ADDR[4]` at 246 on Metal3 (runs: antenna diodes at
+the macro pins). Release 1.1 corrected the
 ISDB-T pilot sequence of release 1.0 by a metal-only change of both routed
 1.0 databases. Its scripts stay in the tree (`eco/metal_fix.py`,
 `eco/find_tap_pins.py`, `eco/compare_layers.py`, `eco/compare_grid.py`,
@@ -91,22 +98,35 @@ CI.
 
 ## Closed and open
 
-Closed: the pilot store ring, with which the block takes one carrier per
-cycle across a restart, and its bench run `restart_period`, which fails on
-the release 2.0 RTL; the specification and the interface describe the ring;
-both revisions laid out from that RTL in one `make signoff` and signed off
-by the sign-off command in every mode and corner and by `signoff run
---release`, with the clock report, scan shift, reset, layout, views,
-touched-instance and abstract checks and their fault runs passing, and
-the kit's extra DRC rules clean on both GDS files. Earlier
-releases closed the specification, the interface and the design review,
-the reference model, the testbench, the flow with its repair rounds on the
-extracted routed database, the ECO stage and its touched-instance count,
-`mbist_mode` timing, and the hand-off views with their read-back check.
+Closed: an antenna diode of its own beside every macro input and every
+gate that a macro output drives, placed before global routing and again
+after each repair, with its check `make macro-diodes` and the fault run;
+the strict antenna reading of the kit's rule as `make antenna-strict` and
+`make eco-antenna-strict`, with its fault run on three small layouts in
+`make ci`; both revisions laid out again in one `make signoff` and signed
+off by the sign-off command in every mode and corner, with the clock
+report, macro diodes, scan shift, reset, layout, views, touched-instance
+and abstract checks and their fault runs passing. Release 2.1 closed the
+pilot store ring, with which the block takes one carrier per cycle across
+a restart, and its bench run `restart_period`. Earlier releases closed the
+specification, the interface and the design review, the reference model,
+the testbench, the flow with its repair rounds on the extracted routed
+database, the ECO stage and its touched-instance count, `mbist_mode`
+timing, and the hand-off views with their read-back check.
 
 Open:
 
-- The kit's density rules were not run on either GDS.
+- The strict antenna reading fails on both GDS files of the run of commit
+  d06a1d8, at two gates, from Metal4 on. The input gate under
+  `u_delay.u_delay_ram_1` `A_DIN[25]` reads 205.2 against 200: its diode
+  lies 30 um from the pin and the router joined it only on Metal5, and
+  `check_antennas` reads the net at 195.04 because it counts none of the
+  metal inside the macro. The D input of `u_mbist.stage_fold[29]_reg`, an
+  800 um net that is not a macro net, reads 200.1. `make
+  diode-join-layers` finds 342 of the 3,844 macro inputs joined to their
+  diode only on Metal4 or Metal5 (runs: antenna diodes at the macro pins).
+- `signoff run --release`, the kit's extra DRC rules and its density rules
+  were not run on the GDS files of this run.
 - The testbench leaves one mutant uncaught: `queue_push` held at 1 in the
   completion flags of the delay line's symbol queue. It can only change the
   flag of a second queued symbol, and the queue never holds two symbols
@@ -148,7 +168,9 @@ lock,design,bench,coverage,mutants`, the ISDB-T Mode 2 and Mode 3 cases
 on the RTL and on the release 1.0 sequence (`make bench-isdbt`, `make
 bench-isdbt-fault`), the restart, source pause and status runs on the RTL
 and on the earlier release that each was written for (`make bench-extra`,
-`make bench-extra-fault`), and the flow through placement (`make ci-flow`):
+`make bench-extra-fault`), the strict antenna reading on three small
+layouts (`make antenna-strict-fault`), and the flow through placement
+(`make ci-flow`):
 synthesis, floorplan, power grid, placement and setup repair, timing at
 8.51 and 8.196 ns, the floorplan and scan check with its fault tests, the
 flow checks on planted faults, and `signoff run signoff/icic.toml --early`
@@ -169,6 +191,7 @@ failing check does not stop the others, and the target fails if any did.
 | `make synth` | Yosys synthesis to `build/flow/synth.v` and the cell count |
 | `make place` | floorplan, power grid, placement, scan chains and setup repair |
 | `make cts` | clock trees, the early macro clock branch and timing repair after them |
+| `make diodes` | an antenna diode beside every macro input and every gate that a macro output drives, before global routing |
 | `make groute`, `make route` | global routing with timing and antenna repair, detailed routing |
 | `make post-route` | three repair rounds on the extracted routed database, the first two also balancing the clock branches on it, and a round that buffers the nets whose slew sizing cannot mend |
 | `make final` | fill and the final database |
@@ -188,6 +211,9 @@ failing check does not stop the others, and the target fails if any did.
 | `make bench-isdbt`, `make bench-isdbt-fault` | the testbench on the ISDB-T Mode 2 and Mode 3 cases in a Verilator build of its own, and the same on the release 1.0 sequence, which must fail |
 | `make bench-extra`, `make bench-extra-fault` | the runs `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt` and `selftest_status` on the RTL, and each again on the release RTL that it must fail on, rebuilt from `tests/release_1_1_rtl.patch` or `tests/release_2_0_rtl.patch` |
 | `make prove-input` | k-induction proof of the input stage's surviving mutant (outside CI) |
+| `make macro-diodes`, `make macro-diodes-fault` | every macro input and macro-driven gate has a diode of its own within 60 um on the final database, and the same on a copy with the diode of one address pin removed |
+| `make antenna-strict`, `make eco-antenna-strict`, `make antenna-strict-fault` | the kit's antenna rule read strictly on the GDS of the base or the ECO revision (outside `make signoff`, about 25 minutes each), and the same on three small layouts that must fail, pass and fail |
+| `make diode-join-layers` | for each macro input, the lowest metal on which the route wires join it to its diode (a report) |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of the base or the ECO revision (outside `make signoff`) |
 | `make picture`, `make layout-picture` | `runs/place.png` and `runs/layout.png` |
 | `python3 model/generate_cases.py` | regenerates the testbench vectors in `tests/cases` |
