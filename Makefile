@@ -382,6 +382,13 @@ antenna-strict: gds scripts/strict_antenna.sh scripts/antenna_report.py
 eco-antenna-strict: eco-gds scripts/strict_antenna.sh scripts/antenna_report.py
 	scripts/strict_antenna.sh $(ECO)/6_final.gds build/antenna_strict/icic_eco
 
+# Trial, outside make signoff: the base's global routing stage routed again
+# with the SRAM inputs' gate area scaled in run-time LEF copies, and the
+# strict reading of that routed GDS (scripts/trial_gate_area.sh)
+.PHONY: trial-gate-area
+trial-gate-area: $(BUILD)/5_4_groute.odb scripts/trial_gate_area.sh scripts/trial_gate_area_route.tcl
+	scripts/trial_gate_area.sh $(BUILD) build/trial_gate_area
+
 # The same reading on three small layouts: a gate under a Metal3 plate at a
 # ratio of about 319 must fail bare, pass with a diode joined on Metal1, and
 # fail with the diode joined only through Metal4
