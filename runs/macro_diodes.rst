@@ -162,7 +162,43 @@ through the output pin of its self-test buffer), which the report does not
 read. A diode joined on Metal4 or Metal5 protects nothing below it, so 342
 macro inputs rely on their wire being short.
 
-EXP_RESULTS
+Trial: SRAM gate area scaled for the router's antenna check
+------------------------------------------------------------
+
+``check_antennas`` counts the gate area that the macro's LEF gives for an
+SRAM input but none of the metal inside the macro, so it read
+``net26987`` at 195.04 where the strict reading finds 205.2. ``make
+trial-gate-area`` (``scripts/trial_gate_area.sh``, outside ``make signoff``
+and CI) writes run-time copies of the two SRAM LEFs with every input's
+``ANTENNAGATEAREA`` scaled by 0.59, so that the checker holds each SRAM
+input to 59% of the limit, routes the base's ``5_4_groute`` database again
+with the route stage's repair loop (6 threads), and reads the routed GDS
+strictly. Run in the build folder of the run above, at commit 8c58596:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 112 net violations.
+   [INFO GRT-0015] Inserted 211 diodes.
+   [INFO ANT-0002] Found 8 net violations.
+   [INFO GRT-0015] Inserted 11 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna_strict: Ant.b_Metal4 at (1141.13, 1081.80)-(1141.26, 1082.80) um ratio 200.6
+   antenna_strict: Ant.b_Metal4 at (1141.39, 1083.53)-(1141.52, 1084.27) um ratio 200.6
+   antenna_strict: 39 rules, 8 markers
+   antenna_strict: FAIL
+
+The repair loop converged in two rounds with 222 more diodes and no
+router violation, and the gate under ``u_delay_ram_1`` ``A_DIN[25]`` and
+every other macro input pass the strict reading of this routed database.
+What is left is the D input of ``u_mbist.stage_fold[29]_reg`` at 200.6, a
+net that is not a macro net, which ``check_antennas`` passes. The trial
+stops after detailed routing: the post-route rounds, which routed 327
+nets again in the run above and repair antennas with the kit's LEFs, the sign-off command
+and the timing were not run on it, so it is not a layout of the block. The
+57 minutes of the target include 19 minutes for the strict reading. The
+same steps, run once before from scratch copies of these scripts, gave
+the same routed DEF.
 
 Not run
 -------

@@ -124,7 +124,12 @@ Open:
   metal inside the macro. The D input of `u_mbist.stage_fold[29]_reg`, an
   800 um net that is not a macro net, reads 200.1. `make
   diode-join-layers` finds 342 of the 3,844 macro inputs joined to their
-  diode only on Metal4 or Metal5 (runs: antenna diodes at the macro pins).
+  diode only on Metal4 or Metal5. `make trial-gate-area` routed the base
+  again with the SRAM inputs' gate area scaled by 0.59 for OpenROAD's
+  antenna check: every macro input then passed the strict reading after
+  detailed routing, and the D input above read 200.6. The scale is not in
+  the flow, and the trial stops after detailed routing (runs: antenna
+  diodes at the macro pins).
 - `signoff run --release`, the kit's extra DRC rules and its density rules
   were not run on the GDS files of this run.
 - The testbench leaves one mutant uncaught: `queue_push` held at 1 in the
@@ -214,6 +219,7 @@ failing check does not stop the others, and the target fails if any did.
 | `make macro-diodes`, `make macro-diodes-fault` | every macro input and macro-driven gate has a diode of its own within 60 um on the final database, and the same on a copy with the diode of one address pin removed |
 | `make antenna-strict`, `make eco-antenna-strict`, `make antenna-strict-fault` | the kit's antenna rule read strictly on the GDS of the base or the ECO revision (outside `make signoff`, about 25 minutes each), and the same on three small layouts that must fail, pass and fail |
 | `make diode-join-layers` | for each macro input, the lowest metal on which the route wires join it to its diode (a report) |
+| `make trial-gate-area` | a trial outside `make signoff`: the base's global routing stage routed again with the SRAM inputs' gate area scaled in run-time LEF copies, and the strict reading of that routed GDS |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of the base or the ECO revision (outside `make signoff`) |
 | `make picture`, `make layout-picture` | `runs/place.png` and `runs/layout.png` |
 | `python3 model/generate_cases.py` | regenerates the testbench vectors in `tests/cases` |
