@@ -48,7 +48,8 @@ Figures from the run of commit d06a1d8: one `make signoff
 SIGNOFF_ARGS=--record` at 8 threads, which wrote `runs/signoff.csv`. Its
 stages up to the clock-tree repair were built in the same folder at commit
 06ab998, from inputs that the later commits do not change. The later
-commits add the diode-join report and change documents only.
+commits add the diode-join report and the gate-area trial, which no stage
+of `make signoff` reads, and change documents.
 The sign-off command times every mode at the slow (1.08 V, 125 C), typical
 and fast corners on extracted parasitics with 5% OCV.
 
