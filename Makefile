@@ -83,11 +83,11 @@ final: $(BUILD)/6_final.odb
 
 $(BUILD)/5_4_groute.odb: $(BUILD)/5_3_diodes.odb flow/groute.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(OPENROAD) flow/groute.tcl > $(LOGS)/groute.log 2>&1
-	grep -E '^(groute|check|diodes|repair):|GRT-0101|ANT-0002|overflow' $(LOGS)/groute.log | tail -20
+	grep -E '^(groute|check|diodes|repair|antennas):|GRT-0101|ANT-0002|overflow' $(LOGS)/groute.log | tail -20
 
-$(BUILD)/6_1_route.odb: $(BUILD)/5_4_groute.odb flow/route.tcl $(FLOW_COMMON)
+$(BUILD)/6_1_route.odb: $(BUILD)/5_4_groute.odb flow/route.tcl flow/diodes.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
-	grep -E 'DRT-0199|Number of violations|ANT-0002' $(LOGS)/route.log | tail -5
+	grep -E '^antennas:|DRT-0199|Number of violations|ANT-0002' $(LOGS)/route.log | tail -8
 
 # Three rounds, each on a fresh extraction of the round before; the first
 # two also balance the clock branches on it (flow/clock_balance.tcl)
@@ -96,7 +96,7 @@ POST_ROUTE_ROUND = \
 	ROUND=$(1) BALANCE=$(5) INPUT_STAGE=$(2) GUIDES=$(BUILD)/$(3).guide SPEF=$(BUILD)/reports/$(2).spef \
 	  OUTPUT_STAGE=$(4) REPAIR_GUIDES=$(BUILD)/$(6).guide \
 	  $(OPENROAD) flow/post_route.tcl > $(LOGS)/post_route_$(1).log 2>&1; \
-	status=$$?; grep -E '^(post_route|route|check|clock_balance|diodes):|Number of violations|ANT-0002' $(LOGS)/post_route_$(1).log | grep -vE 'clock_balance: .* (late|early) by' | tail -10; \
+	status=$$?; grep -E '^(post_route|route|check|clock_balance|diodes|antennas):|Number of violations|ANT-0002' $(LOGS)/post_route_$(1).log | grep -vE 'clock_balance: .* (late|early) by' | tail -10; \
 	exit $$status
 $(BUILD)/6_2_post_route.odb: $(BUILD)/6_1_route.odb flow/extract.tcl flow/post_route.tcl flow/clock_balance.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@$(call POST_ROUTE_ROUND,1,6_1_route,route,6_2_post_route_1,1,route_repair_1)
@@ -110,7 +110,7 @@ $(BUILD)/6_3_electrical.odb: $(BUILD)/6_2_post_route.odb flow/extract.tcl flow/p
 	INPUT_STAGE=6_2_post_route GUIDES=$(BUILD)/route_repair.guide SPEF=$(BUILD)/reports/6_2_post_route.spef \
 	  OUTPUT_STAGE=6_3_electrical REPAIR_GUIDES=$(BUILD)/route_electrical.guide \
 	  $(OPENROAD) flow/post_route_electrical.tcl > $(LOGS)/post_route_electrical.log 2>&1; \
-	status=$$?; grep -E '^(electrical|route|check|diodes):|Number of violations|ANT-0002' $(LOGS)/post_route_electrical.log | tail -40; \
+	status=$$?; grep -E '^(electrical|route|check|diodes|antennas):|Number of violations|ANT-0002' $(LOGS)/post_route_electrical.log | tail -40; \
 	exit $$status
 
 $(BUILD)/6_final.odb: $(BUILD)/6_3_electrical.odb flow/finish.tcl flow/diodes.tcl $(FLOW_COMMON)
@@ -248,7 +248,7 @@ $(ECO)/6_final.odb: $(BASE)/6_final.odb $(BASE)/route_electrical.guide eco/round
 	  $(call eco_timing,$$input,$(ECO)/round_$$round.spef,round $$round before,round_$${round}); \
 	  ICIC_BUILD_DIR=$(ECO) ROUND=$$round ECO_DIR=$(ECO) ECO_INPUT=$$input ECO_GUIDES=$$guides ECO_SPEF=$(ECO)/round_$$round.spef \
 	    ECO_OUTPUT=$(ECO)/round_$$round.odb $(OPENROAD) eco/round.tcl > $(ECO)/logs/round_$$round.log 2>&1; \
-	  grep -E '^(eco|route|diodes):|Number of violations' $(ECO)/logs/round_$$round.log; \
+	  grep -E '^(eco|route|diodes|antennas):|Number of violations' $(ECO)/logs/round_$$round.log; \
 	  input=$(ECO)/round_$$round.odb; guides=$(ECO)/round_$$round.guide; \
 	done; \
 	DB=$$input SPEF=$(ECO)/final.spef $(OPENROAD) flow/extract.tcl > $(ECO)/logs/extract_final.log 2>&1; \
@@ -381,13 +381,6 @@ antenna-strict: gds scripts/strict_antenna.sh scripts/antenna_report.py
 
 eco-antenna-strict: eco-gds scripts/strict_antenna.sh scripts/antenna_report.py
 	scripts/strict_antenna.sh $(ECO)/6_final.gds build/antenna_strict/icic_eco
-
-# Trial, outside make signoff: the base's global routing stage routed again
-# with the SRAM inputs' gate area scaled in run-time LEF copies, and the
-# strict reading of that routed GDS (scripts/trial_gate_area.sh)
-.PHONY: trial-gate-area
-trial-gate-area: $(BUILD)/5_4_groute.odb scripts/trial_gate_area.sh scripts/trial_gate_area_route.tcl
-	scripts/trial_gate_area.sh $(BUILD) build/trial_gate_area
 
 # The same reading on three small layouts: a gate under a Metal3 plate at a
 # ratio of about 319 must fail bare, pass with a diode joined on Metal1, and

@@ -5,6 +5,7 @@ source flow/diodes.tcl
 set round $::env(ROUND)
 set eco_dir $::env(ECO_DIR)
 read_db $::env(ECO_INPUT)
+hold_antenna_margins
 read_guides $::env(ECO_GUIDES)
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {
@@ -169,6 +170,7 @@ check_placement
 global_connect
 check_supplies
 report_macro_diodes
+release_antenna_margins
 write_db $::env(ECO_OUTPUT)
 write_def [file rootname $::env(ECO_OUTPUT)].def
 write_verilog -remove_cells [list {*}$fill_cells] [file rootname $::env(ECO_OUTPUT)].v

@@ -1,4 +1,4 @@
-# icic antenna diodes at the macros' pins
+# icic antenna diodes and margins
 #
 # The kit's antenna rule, read strictly, counts a driver's or a diode's
 # diffusion only from the layer on which it joins the gate's metal. A macro
@@ -224,4 +224,80 @@ proc report_macro_diodes {{prefix diodes}} {
   foreach entry $misses { puts "$prefix: no diode within reach of [lindex $entry 0]" }
   puts "$prefix: [expr {$pins - [llength $misses]}] of $pins macro inputs and gates driven by macros have a diode of their own within $::macro_diode_reach um"
   return [llength $misses]
+}
+
+# Gate area that the routing stages give check_antennas and repair_antennas,
+# as a fraction of the kit's ANTENNAGATEAREA
+# The ratio margin of repair_antennas applies to the partial ratios only,
+# and every metal rule of the kit is cumulative, so the margins are held by
+# scaling each pin's gate area instead. A macro input is held to 59% of the
+# limit, which leaves the 41% of its inner metal. A cell input is held to
+# 90%, because the strict reading of the GDS measured a cell input's net
+# 0.5% above check_antennas (200.1 against 199.1).
+set antenna_macro_scale 0.59
+set antenna_cell_scale 0.9
+
+# Set the gate area of every cell and macro input to the kit's figure times
+# a scale, from the kit's LEF files
+# The stages that route or repair hold the margins while they run and put
+# the kit's figures back before they write the database, so that every
+# later reading of it sees the kit's abstracts.
+proc set_gate_area_scale {macro_scale cell_scale} {
+  global cell_lef macro_lefs
+  set db [ord::get_db]
+  set tech [$db getTech]
+  set pins 0
+  foreach lef [list $cell_lef {*}$macro_lefs] {
+    set scale [expr {$lef eq $cell_lef ? $cell_scale : $macro_scale}]
+
+    # Read each pin's antenna model
+    set entries [dict create]
+    set file [open $lef]
+    while {[gets $file line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO { set master [lindex $words 1] }
+        PIN { set pin [lindex $words 1] }
+        ANTENNAMODEL {
+          if {[lindex $words 1] ne "OXIDE1"} { error "antennas: $master $pin has antenna model [lindex $words 1]" }
+        }
+        ANTENNAGATEAREA - ANTENNAMAXAREACAR - ANTENNAMAXSIDEAREACAR - ANTENNAMAXCUTCAR {
+          dict lappend entries [list $master $pin] [list [lindex $words 0] [lindex $words 1] [lindex $words 3]]
+        }
+      }
+    }
+    close $file
+
+    # Write the model again with the scaled gate area
+    dict for {key values} $entries {
+      lassign $key master_name pin_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} continue
+      set model [[$master findMTerm $pin_name] createDefaultAntennaModel]
+      foreach value $values {
+        lassign $value kind area layer_name
+        set layer [$tech findLayer $layer_name]
+        switch -- $kind {
+          ANTENNAGATEAREA { $model addGateAreaEntry [expr {$area * $scale}] $layer }
+          ANTENNAMAXAREACAR { $model addMaxAreaCAREntry $area $layer }
+          ANTENNAMAXSIDEAREACAR { $model addMaxSideAreaCAREntry $area $layer }
+          ANTENNAMAXCUTCAR { $model addMaxCutCAREntry $area $layer }
+        }
+      }
+      incr pins
+    }
+  }
+  puts [format "antennas: gate area of %d pins at %.2f of the kit's on macros and %.2f on cells" $pins $macro_scale $cell_scale]
+}
+
+# Hold the margins while a stage routes
+proc hold_antenna_margins {} {
+  set_gate_area_scale $::antenna_macro_scale $::antenna_cell_scale
+}
+
+# Put the kit's gate areas back and count the nets over the kit's limit
+proc release_antenna_margins {} {
+  puts "antennas: [check_antennas] nets over the held margins"
+  set_gate_area_scale 1.0 1.0
+  puts "antennas: [check_antennas] nets over the kit's limit"
 }

@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/diodes.tcl
 load_stage 5_3_diodes
+hold_antenna_margins
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $repair_period
@@ -55,5 +56,6 @@ report_design_area
 report_macro_diodes
 
 check_supplies
+release_antenna_margins
 write_guides $build_dir/route.guide
 write_db $build_dir/5_4_groute.odb

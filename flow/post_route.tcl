@@ -4,6 +4,7 @@ source flow/checks.tcl
 source flow/diodes.tcl
 set round $::env(ROUND)
 load_stage $::env(INPUT_STAGE)
+hold_antenna_margins
 read_guides $::env(GUIDES)
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {
@@ -61,4 +62,5 @@ global_connect
 check_supplies
 report_design_area
 report_macro_diodes
+release_antenna_margins
 write_db $build_dir/$::env(OUTPUT_STAGE).odb

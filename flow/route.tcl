@@ -1,7 +1,9 @@
 # icic detailed routing
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/diodes.tcl
 load_stage 5_4_groute
+hold_antenna_margins
 read_guides $build_dir/route.guide
 set_routing_layers -signal $route_layers -clock $route_layers
 
@@ -20,4 +22,5 @@ while {[check_antennas] > 0 && $rounds < $antenna_route_rounds} {
 }
 check_placement
 global_connect
+release_antenna_margins
 write_db $build_dir/6_1_route.odb
