@@ -46,26 +46,26 @@ length. The macros' ``VDDARRAY!`` and ``VDD!`` are joined to ``VDD`` inside
 the block.
 
 .. table:: Static IR drop inside the block, fed at every strap (sign-off,
-   the run of commit d06a1d8)
+   the run of commit 271ca5c)
 
    ========  ======  =========  =========  ===========================
    revision  rail    drop       limit      worst instance
    ========  ======  =========  =========  ===========================
-   base      VDD     0.133 %    3 %        hold26198
+   base      VDD     0.132 %    3 %        hold26198
                                            (1043.7, 1799.6)
-   base      VSS     0.117 %    3 %        wire5320
+   base      VSS     0.118 %    3 %        wire5320
                                            (956.6, 1802.8)
-   ECO       VDD     0.139 %    3 %        hold26198
+   ECO       VDD     0.137 %    3 %        hold26198
                                            (1043.7, 1799.6)
-   ECO       VSS     0.121 %    3 %        wire5320
+   ECO       VSS     0.122 %    3 %        wire5320
                                            (956.6, 1802.8)
    ========  ======  =========  =========  ===========================
 
 The chip's own grid adds to these figures, so the chip's share of the drop
-must leave room for the block's. The base revision draws 83.4 mW in the
-specification's workload at the typical corner and 8.51 ns, 32.1 mW of it
-in the clock network. The ECO revision draws 86.6 mW at
-8.196 ns, 33.3 mW of it in the clock network.
+must leave room for the block's. The base revision draws 85.1 mW in the
+specification's workload at the typical corner and 8.51 ns, 33.5 mW of it
+in the clock network. The ECO revision draws 88.3 mW at 8.196 ns, 34.8 mW
+of it in the clock network (sign-off, the run of commit 271ca5c).
 
 Clocks
 ------
@@ -76,24 +76,24 @@ sg13g2_buf_4, as the constraints assume for every input. The tree is frozen
 through the ECO, so the figures below hold for both revisions.
 
 .. table:: Clock insertion and skew on the extracted routed base (make
-   clock-report, the run of commit d06a1d8)
+   clock-report, the run of commit 271ca5c)
 
    ==================================  =========  =========  =========
    figure                              slow       typical    fast
    ==================================  =========  =========  =========
-   core_clk mean insertion             2.938 ns   1.898 ns   1.316 ns
-   core_clk register skew              0.376 ns   0.269 ns   0.214 ns
-   gated minus free branches, mean     0.018 ns   0.016 ns   -0.002 ns
-   core_clk port registers, skew       0.077 ns   0.054 ns   0.052 ns
-   core_clk macro clock pins, mean     2.349 ns   1.488 ns   1.013 ns
-   macro branch lead                   0.589 ns   0.410 ns   0.303 ns
-   hclk mean insertion                 0.803 ns   0.503 ns   0.329 ns
-   hclk register skew                  0.027 ns   0.017 ns   0.012 ns
+   core_clk mean insertion             2.973 ns   1.935 ns   1.354 ns
+   core_clk register skew              0.324 ns   0.229 ns   0.191 ns
+   gated minus free branches, mean     0.012 ns   0.012 ns   -0.004 ns
+   core_clk port registers, skew       0.069 ns   0.053 ns   0.053 ns
+   core_clk macro clock pins, mean     2.482 ns   1.577 ns   1.080 ns
+   macro branch lead                   0.491 ns   0.359 ns   0.274 ns
+   hclk mean insertion                 0.806 ns   0.505 ns   0.330 ns
+   hclk register skew                  0.024 ns   0.016 ns   0.011 ns
    ==================================  =========  =========  =========
 
 Every figure lies inside the specification's clock budget. The
-worst clock-pin slew is 126.3 ps at the typical corner (limit 150 ps), and
-the sign-off command's port-register skew is 0.079 ns at slow. The 14
+worst clock-pin slew is 122.2 ps at the typical corner (limit 150 ps), and
+the sign-off command's port-register skew is 0.083 ns at slow. The 14
 macros hang on a branch of their own that arrives earlier than the
 registers, which widens the macro read paths and covers most of the hold
 time at the macro inputs. After detailed routing the flow balances the gated
@@ -102,7 +102,7 @@ their own clock paths and putting delay cells in front of early ones). The
 last round after routing puts one more delay cell in front of the macro
 branch (``clkbuf_macro_delay_routed``), so that its lead falls inside the
 budget, and gives each group of far sinks on a leaf that detours round a
-macro a buffer of its own (``clock_sink_buffer_*``, 5 on this base). Clock
+macro a buffer of its own (``clock_sink_buffer_*``, 3 on this base). Clock
 gates are left where the tree put them, so that their registers keep the
 same number of stages as the rest.
 
@@ -122,14 +122,14 @@ one-instance top and times it against the hand-off SDC of the functional
 mode.
 
 .. table:: Port slack of the base revision's black box in the functional
-   mode at 8.51 ns (make views-check, the run of commit d06a1d8)
+   mode at 8.51 ns (make views-check, the run of commit 271ca5c)
 
    ======  ==========  ==========  ================
    corner  setup       hold        endpoints timed
    ======  ==========  ==========  ================
-   slow    +1.272 ns   +0.665 ns   602 of 621
-   typ     +2.637 ns   +0.369 ns   602 of 621
-   fast    +3.237 ns   +0.209 ns   602 of 621
+   slow    +1.247 ns   +0.678 ns   602 of 621
+   typ     +2.565 ns   +0.376 ns   602 of 621
+   fast    +3.196 ns   +0.213 ns   602 of 621
    ======  ==========  ==========  ================
 
 Nineteen ports have no arc in the model: ``hreadyout`` and ``hresp`` are
@@ -190,10 +190,12 @@ the base hold for the ECO revision too.
 added, removed, resized or moved (``build/eco/touched_instances.txt``) and
 counts them against the base, fill cells left out.
 
-On the run of commit d06a1d8 the routed base met 8.196 ns already (setup
-+0.012 ns at slow in func and mbist, hold +0.057 ns at fast), so the three
-rounds found nothing to change: the ECO touched 0 of the base's 61,481
-standard-cell instances, and the revision's DEF equals the base's. Use the ECO revision's Liberty models and SDC views for a
+On the run of commit 271ca5c the routed base met 8.196 ns already (setup
++0.038 ns at slow in func and mbist), and the first round added two hold
+cells on the self-test data net ``u_mbist.data_bit``, whose hold slack at
+slow was +0.016 ns. The ECO touched 2 of the base's 61,565 standard-cell
+instances, and its worst hold slack is +0.051 ns at fast and +0.068 ns at
+slow. Use the ECO revision's Liberty models and SDC views for a
 chip that runs the core at 122 MHz.
 
 Test

@@ -782,9 +782,9 @@ The logic area has no Metal5 straps. Metal5 runs east to west like the
 rails, so straps on it would meet the rails only through the same via
 stacks that the TopMetal1 straps already have, and they would sit in the way
 of those stacks. The static drop is far inside the limit of 3% per rail
-without them: 0.133% on VDD and 0.117% on VSS in the base revision, and
-0.139% and 0.121% in the ECO revision (sign-off, the run of commit
-d06a1d8). TopMetal2 is left to the chip. Signals are routed on Metal1 to
+without them: 0.132% on VDD and 0.118% on VSS in the base revision, and
+0.137% and 0.122% in the ECO revision (sign-off, the run of commit
+271ca5c). TopMetal2 is left to the chip. Signals are routed on Metal1 to
 Metal5.
 
 Clocking and margins

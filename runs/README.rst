@@ -52,6 +52,8 @@ release 2.1, commit 6b206d8     sign-off          +0.236      0.00          +0.0
 release 2.1 at 8.196 ns (ECO)   sign-off          +0.048      0.00          +0.051        0         0      2,998,309
 macro diodes, commit d06a1d8    sign-off          +0.326      0.00          +0.057        0         0      3,024,322
 macro diodes at 8.196 ns (ECO)  sign-off          +0.012      0.00          +0.057        0         0      3,024,322
+antenna margins, 271ca5c        sign-off          +0.352      0.00          +0.051        0         0      3,024,507
+antenna margins, 8.196 ns (ECO) sign-off          +0.038      0.00          +0.051        0         0      3,024,540
 ==============================  ================  ==========  ============  ============  ========  =====  ============
 
 Area is standard cells and macros. WNS and TNS are setup at the slow corner,
@@ -89,7 +91,11 @@ from one ``make signoff`` at commit d06a1d8, whose stages up to the
 clock-tree repair were built at commit 06ab998 from the same inputs (runs:
 antenna diodes at the macro pins); its routed base met 8.196 ns, so the ECO
 rounds changed nothing. Both GDS files of that run fail the strict antenna
-reading, which is not part of this table.
+reading, which is not part of this table. The antenna margin rows come
+from one ``make signoff`` in a clean clone of commit 271ca5c, whose routing
+stages hold SRAM inputs to 59% and cell inputs to 90% of the antenna limit;
+both of its GDS files pass the strict reading with 0 markers (runs:
+antenna diodes at the macro pins).
 
 Records
 -------

@@ -173,7 +173,9 @@ and CI) writes run-time copies of the two SRAM LEFs with every input's
 ``ANTENNAGATEAREA`` scaled by 0.59, so that the checker holds each SRAM
 input to 59% of the limit, routes the base's ``5_4_groute`` database again
 with the route stage's repair loop (6 threads), and reads the routed GDS
-strictly. Run in the build folder of the run above, at commit 8c58596:
+strictly. Run in the build folder of the run above, at commit 8c58596
+(the target and its scripts were removed in commit 271ca5c, whose flow
+holds the same scale from global routing on):
 
 .. code-block:: text
 
@@ -200,11 +202,127 @@ and the timing were not run on it, so it is not a layout of the block. The
 same steps, run once before from scratch copies of these scripts, gave
 the same routed DEF.
 
+Antenna margins in the routing stages
+-------------------------------------
+
+The repair loops pass ``-ratio_margin 15`` to ``repair_antennas``, but
+OpenROAD applies that margin to the partial ratios only (``checkPAR`` and
+``checkPSR``), and every metal rule of the kit is cumulative
+(``ANTENNACUMAREARATIO 200``), so the margin never acted on metal. On the
+trial's routed database, which ``check_antennas`` passes,
+``repair_antennas -ratio_margin 15`` found no antenna violation, although
+the strict reading puts the D input of ``u_mbist.stage_fold[29]_reg`` at
+200.6 there.
+
+The routing stages now hold the margins by the gate area instead
+(``flow/diodes.tcl``). Global routing, detailed routing, the three
+post-route rounds, the electrical round and the ECO rounds set each
+input's ``ANTENNAGATEAREA`` to the kit's figure times a scale while they
+route and repair: 0.59 on the SRAM inputs, which leaves the 41% of the
+limit that an SRAM's inner metal can take, and 0.90 on the standard-cell
+inputs, against the 0.5% by which the strict reading measured the D input
+of ``u_mbist.stage_fold[29]_reg`` above ``check_antennas`` (200.1 against
+199.1). The scales are read from the kit's LEF files and written into the
+masters' antenna models in the session, and the kit's figures are put back
+before each stage writes its database, so that the sign-off command and
+every later stage read the kit's abstracts. On the final database of the
+run of commit d06a1d8 the held margins find 60 nets over the limit, where
+the kit's figures find none:
+
+.. code-block:: text
+
+   antennas: gate area of 701 pins at 0.59 of the kit's on macros and 0.90 on cells
+   antennas: 60 nets over the held margins
+   antennas: gate area of 701 pins at 1.00 of the kit's on macros and 1.00 on cells
+   antennas: 0 nets over the kit's limit
+
+The SRAM scale alone finds 2 of them and the cell scale alone 58. The gate-area trial's target and its scripts were removed from the
+tree, since the flow now does the same from global routing on.
+
+Run with the margins
+~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+271ca5c, 8 threads, make rc 0 in 202 minutes. The synthesis and every stage up
+to the clock-tree repair gave the same figures as the run of commit
+d06a1d8. The repair stages under the margins:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 408 antenna violations.
+   [INFO GRT-0302] Inserted 189 jumpers for 158 nets.
+   [INFO GRT-0012] Found 257 antenna violations.
+   [INFO GRT-0015] Inserted 382 diodes.
+   groute: after antenna repair at 8.196 ns: setup WNS -0.831 ns TNS -12.51 ns (slow), hold WNS 0.123 ns (slow) 0.001 ns (fast)
+   antennas: 0 nets over the held margins
+   [INFO ANT-0002] Found 40 net violations.
+   [INFO GRT-0015] Inserted 47 diodes.
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO GRT-0015] Inserted 6 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   antennas: 0 nets over the held margins
+   electrical: repaired, new wires estimated at 8.196 ns: setup WNS 0.018 ns TNS 0.00 ns (slow), hold WNS 0.067 ns (slow) 0.051 ns (fast), 0 slew or capacitance violations
+
+Global routing repaired antennas in four iterations with 418 diodes and
+200 jumpers (the run of commit d06a1d8 put in 323 diodes and 177 jumpers
+there), and detailed routing in two rounds with 53 more diodes. The post-route
+rounds added 2. Global routing ended with no overflow and detailed routing
+with 0 violations. The final base holds 4,808 macro diodes and 473 diodes
+from antenna repair, against 369 in the run of commit d06a1d8, and 61,565
+placed cells. Every stage counted 0 nets over the kit's limit after it
+put the kit's gate areas back.
+
+.. code-block:: text
+
+   SIGNOFF PASS icic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS icic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Base at 8.51 ns: setup +0.352 ns at slow (func and mbist), hold +0.016 ns
+at slow (func and mbist, ``u_mbist.data_bit_reg`` to ``A_BIST_DIN[37]`` of
+``u_pilot_ram_b0_k0``) and +0.051 ns at fast, IR drop 0.132% (VDD) and
+0.118% (VSS), 85.1 mW, standard-cell area 1,081,578 um2. The electrical
+round's estimate had that hold path at +0.067 ns, so the extraction took
+51 ps from it. The routed base met 8.196 ns (+0.038 ns), and the first ECO
+round added two hold cells on ``u_mbist.data_bit`` (``make touched``: 2 of
+61,565 instances). ECO revision at 8.196 ns: setup +0.038 ns, hold
++0.051 ns at fast and +0.068 ns at slow, IR drop 0.137% and 0.122%,
+88.3 mW. Every own check and fault run passed on both revisions, and the
+abstracts are equal.
+
+The strict reading of both GDS files of this run (4 threads, 23 minutes
+each):
+
+.. code-block:: text
+
+   antenna_strict: build/flow/6_final.gds read in 1375 s
+   antenna_strict: 31 rules, 0 markers
+   antenna_strict: PASS
+   antenna_strict: build/eco/6_final.gds read in 1383 s
+   antenna_strict: 31 rules, 0 markers
+   antenna_strict: PASS
+
+The GDS streamed from the detailed routing stage of this run, read the
+same way before the post-route rounds, also gave 0 markers.
+
+========================================  ==============  ==============
+figure                                    commit d06a1d8  commit 271ca5c
+========================================  ==============  ==============
+strict reading, base GDS (markers)        16              0
+strict reading, ECO GDS (markers)         16              0
+worst strict ratio                        205.2           under 200
+diodes from antenna repair, base          369             473
+placed cells, base                        61,481          61,565
+setup at 8.51 ns, slow                    +0.326 ns       +0.352 ns
+hold, worst                               +0.057 ns       +0.016 ns
+ECO touched instances                     0               2
+========================================  ==============  ==============
+
 Not run
 -------
 
-- The kit's extra DRC rules and its density rules were not run on the GDS
-  files of this run.
+- The kit's extra DRC rules, its density rules and ``signoff run
+  --release`` were not run on the GDS files of either run.
+- ``make diode-join-layers`` was not run on the layout of commit 271ca5c.
 - The strict reading was not rerun on the release 2.1 GDS files, whose
   databases were not rebuilt here; the 246 above is from the run outside
   this project.

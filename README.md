@@ -23,53 +23,53 @@ Both revisions are laid out from the RTL of release 2.1, in which each
 branch's pilot store is a ring, so the block takes one carrier per cycle
 across a configuration restart as well (runs: release 2.1). Every macro
 input, and every gate that a macro output drives, has an antenna diode of
-its own beside it (runs: antenna diodes at the macro pins).
+its own beside it, and the routing stages hold SRAM inputs to 59% and
+cell inputs to 90% of the kit's antenna limit (runs: antenna diodes at the
+macro pins).
 
 ![Routed block](runs/layout.png)
 
-The picture is of the base revision in the run of commit d06a1d8. The die is 2.90 x 1.82 mm, with the four macro rows of the
+The picture is of the base revision in the run of commit 271ca5c. The die is 2.90 x 1.82 mm, with the four macro rows of the
 floorplan, the datapath in the center band and the crossing bus over the
 west gap.
 
-**Both revisions are signed off by the sign-off command; the strict
-antenna reading is open.** One `make signoff SIGNOFF_ARGS=--record` at
-commit d06a1d8 gave SIGNOFF PASS for the base at 117.5 MHz (29 checks) and
-for the ECO revision at 122 MHz (30 checks), and every own check passed on
-both revisions with its fault run (clock report, layout, macro diodes,
-scan shift, reset, views, touched instances, abstract comparison). The
-kit's antenna rules read strictly (`make antenna-strict`, `make
-eco-antenna-strict`) fail on both GDS files: two gates read 205.2 and
-200.1 against 200 (section Closed and open). `signoff run --release`, the
-kit's extra DRC rules and its density rules were not run on this layout.
+**Both revisions are signed off by the sign-off command.** One `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of commit 271ca5c gave
+SIGNOFF PASS for the base at 117.5 MHz (29 checks) and for the ECO
+revision at 122 MHz (30 checks), and every own check passed on both
+revisions with its fault run (clock report, layout, macro diodes, scan
+shift, reset, views, touched instances, abstract comparison). The kit's
+antenna rules read strictly (`make antenna-strict`, `make
+eco-antenna-strict`) pass on both GDS files of that run with 0 markers.
+`signoff run --release`, the kit's extra DRC rules and its density rules
+were not run on this layout.
 
 ## Targets and results
 
-Figures from the run of commit d06a1d8: one `make signoff
-SIGNOFF_ARGS=--record` at 8 threads, which wrote `runs/signoff.csv`. Its
-stages up to the clock-tree repair were built in the same folder at commit
-06ab998, from inputs that the later commits do not change. The later
-commits add the diode-join report and the gate-area trial, which no stage
-of `make signoff` reads, and change documents.
+Figures from the run of commit 271ca5c: one `make signoff
+SIGNOFF_ARGS=--record` at 8 threads in a clean clone, which wrote
+`runs/signoff.csv`, and the strict antenna reading of both GDS files of
+that run. The later commits change documents only.
 The sign-off command times every mode at the slow (1.08 V, 125 C), typical
 and fast corners on extracted parasitics with 5% OCV.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.326 ns at slow in func and mbist | met at 8.196 ns: setup +0.012 ns at slow in func and mbist, with no ECO change (the base meets 8.196 ns) | sign-off, slack |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.057 ns at fast (every mode) and +0.092 ns at slow | met, worst +0.057 ns at fast and +0.092 ns at slow | sign-off, slack |
-| ECO touched instances | at most 4% of the base's standard cells | | 0 of 61,481: the three rounds found nothing to change, and the revision's DEF equals the base's | `make touched`; sign-off, frozen and goals |
-| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.079 ns at slow (bar 0.5 ns); black-box port slack of the views +1.272 ns setup, +0.209 ns hold | met; port register skew 0.079 ns; black-box port slack +0.958 ns setup, +0.209 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
-| clock-pin slew | at most 150 ps at typical | met: 126.3 ps | the base's tree | sign-off, clocks |
-| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met: register skew 0.376 / 0.269 / 0.214 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns, mean insertion 2.938 ns at slow, gated minus free +0.018 / +0.016 / -0.002 ns, macro lead 0.589 / 0.410 / 0.303 ns | the base's tree | `make clock-report` |
+| core clock | 117.5 MHz (8.51 ns) base, 122 MHz (8.196 ns) ECO | met: setup +0.352 ns at slow in func and mbist | met at 8.196 ns: setup +0.038 ns at slow in func and mbist (the base meets 8.196 ns; the ECO adds two hold cells) | sign-off, slack |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.016 ns at slow (func and mbist, `u_mbist.data_bit_reg` to `A_BIST_DIN[37]` of `u_pilot_ram_b0_k0`) and +0.051 ns at fast | met, worst +0.051 ns at fast and +0.068 ns at slow | sign-off, slack |
+| ECO touched instances | at most 4% of the base's standard cells | | 2 of 61,565 (0.003%): two hold cells added by round 1 on the slow-corner hold path of the base; no register, clock cell or macro changed | `make touched`; sign-off, frozen and goals |
+| port budgets and skew | 3.3, 3.7, 4.5, 4.1, 7.5 ns from the mean clock arrival; `mbist_mode` 40% of the period | met; port register skew 0.083 ns at slow (bar 0.5 ns); black-box port slack of the views +1.247 ns setup, +0.213 ns hold | met; port register skew 0.083 ns; black-box port slack +0.933 ns setup, +0.213 ns hold at 8.196 ns | sign-off, slack and clocks; `make views-check` |
+| clock-pin slew | at most 150 ps at typical | met: 122.2 ps | the base's tree | sign-off, clocks |
+| clock budget of the specification | insertion, skew, branch balance, port registers, macro lead | met: register skew 0.324 / 0.229 / 0.191 ns at slow / typical / fast against 0.41 / 0.30 / 0.25 ns, mean insertion 2.973 ns at slow, gated minus free +0.012 / +0.012 / -0.004 ns, macro lead 0.491 / 0.359 / 0.274 ns | the base's tree | `make clock-report` |
 | slew, capacitance, fanout | Liberty limits | met in every mode and corner | met in every mode and corner | sign-off, electrical |
 | four-branch 8K symbol | under 28,000 cycles | 27,652 cycles, also across a restart in mid-symbol | the same RTL | bench runs `workload`, `restart_period` |
-| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 61,481 placed cells, 4,808 of them macro diodes | 61,481 placed cells | sign-off, size and placement |
+| size | about 36,000 logic cells at W = 3, at most 64,000 | 36,774 logic cells, 7,713 registers, 14 macros; 61,565 placed cells, 4,808 of them macro diodes and 473 diodes from antenna repair | 61,567 placed cells | sign-off, size and placement |
 | starting utilization | 53% at the floorplan | 53.04% on the fixed core; 54.00% at the first placement; 58.5% routed | 58.5% routed | `make check-layout`; sign-off, placement |
 | outline | fixed at RTL freeze | die 2,897.28 x 1,818.18 um, core 2,877.12 x 1,795.50 um (1.60:1) | frozen | sign-off, goals and frozen |
 | routing, DRC, LVS | Metal1 to Metal5, kit decks, no waiver | 5.14 m of wire, 0 router violations, no antenna violation, 0 DRC markers, LVS passes | the same | sign-off, routing, antenna, drc, lvs |
-| antenna, the kit's rule read strictly | cumulative metal over gate area at most 200 | missed: two gates at 205.2 (inside `u_delay_ram_1` under `A_DIN[25]`) and 200.1 (D of `u_mbist.stage_fold[29]_reg`); 4,804 of 4,804 macro inputs and macro-driven gates have their own diode within 60 um | missed: the same two gates | `make antenna-strict`, `make eco-antenna-strict`, `make macro-diodes` |
-| static IR drop | within 3% per rail | VDD 0.133% (1.60 mV), VSS 0.117% (1.40 mV) | VDD 0.139% (1.66 mV), VSS 0.121% (1.45 mV) | sign-off, ir |
-| power | | 85.1 mW in the workload run at 8.51 ns, 33.6 mW of it in the clock network | 88.3 mW at 8.196 ns, 34.8 mW of it in the clock network | sign-off, power |
+| antenna, the kit's rule read strictly | cumulative metal over gate area at most 200 | met: 0 markers on the GDS; the routing stages held every SRAM input to 59% and every cell input to 90% of the limit; 4,804 of 4,804 macro inputs and macro-driven gates have their own diode within 60 um | met: 0 markers | `make antenna-strict`, `make eco-antenna-strict`, `make macro-diodes` |
+| static IR drop | within 3% per rail | VDD 0.132% (1.58 mV), VSS 0.118% (1.41 mV) | VDD 0.137% (1.64 mV), VSS 0.122% (1.46 mV) | sign-off, ir |
+| power | | 85.1 mW in the workload run at 8.51 ns, 33.5 mW of it in the clock network | 88.3 mW at 8.196 ns, 34.8 mW of it in the clock network | sign-off, power |
 | function on netlists | bench on both netlists, equivalence | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | gate simulation, equivalence with the RTL's synthesis and comparison with the RTL pass | sign-off, gatesim, equiv, rtl |
 | bench, coverage, mutants | mutant bars | 16 of 16 items, 99.7% lines, 99.5% branches, 96.7% of mutants caught (95% in control logic) | the same RTL | sign-off, bench, coverage, mutants |
 | restart, source pause and status runs | each run fails on the release it was written for | `restart_pattern`, `restart_period`, `source_pause`, `source_pause_isdbt`, `selftest_status` pass on the RTL; `restart_period` fails on the release 2.0 RTL (symbol 4 period 28,312 cycles), the other four on the release 1.1 RTL (`make ci` in a clean clone of commit c160437) | the same RTL | `make bench-extra`, `make bench-extra-fault` |
@@ -99,40 +99,40 @@ CI.
 
 ## Closed and open
 
-Closed: an antenna diode of its own beside every macro input and every
-gate that a macro output drives, placed before global routing and again
-after each repair, with its check `make macro-diodes` and the fault run;
-the strict antenna reading of the kit's rule as `make antenna-strict` and
-`make eco-antenna-strict`, with its fault run on three small layouts in
-`make ci`; both revisions laid out again in one `make signoff` and signed
-off by the sign-off command in every mode and corner, with the clock
-report, macro diodes, scan shift, reset, layout, views, touched-instance
-and abstract checks and their fault runs passing. Release 2.1 closed the
-pilot store ring, with which the block takes one carrier per cycle across
-a restart, and its bench run `restart_period`. Earlier releases closed the
-specification, the interface and the design review, the reference model,
-the testbench, the flow with its repair rounds on the extracted routed
-database, the ECO stage and its touched-instance count, `mbist_mode`
-timing, and the hand-off views with their read-back check.
+Closed:
+
+- The kit's antenna rule read strictly passes on both GDS files with 0
+  markers (`make antenna-strict`, `make eco-antenna-strict`, with a fault
+  run on three small layouts in `make ci`). The routing stages hold each
+  SRAM input to 59% and each cell input to 90% of the limit while they
+  repair antennas.
+- Every macro input and every gate that a macro output drives has an
+  antenna diode of its own beside it (`make macro-diodes` and its fault
+  run).
+- Both revisions were laid out again from a clean checkout in one `make
+  signoff` and signed off by the sign-off command in every mode and corner.
+  The clock report, macro diodes, scan shift, reset, layout, views,
+  touched-instance and abstract checks and their fault runs pass.
+
+Release 2.1 closed the pilot store ring, with which the block takes one
+carrier per cycle across a restart, and its bench run `restart_period`.
+Earlier releases closed the specification, the interface and the design
+review, the reference model, the testbench, the flow with its repair
+rounds on the extracted routed database, the ECO stage and its
+touched-instance count, `mbist_mode` timing, and the hand-off views with
+their read-back check.
 
 Open:
 
-- The strict antenna reading fails on both GDS files of the run of commit
-  d06a1d8, at two gates, from Metal4 on. The input gate under
-  `u_delay.u_delay_ram_1` `A_DIN[25]` reads 205.2 against 200: its diode
-  lies 30 um from the pin and the router joined it only on Metal5, and
-  `check_antennas` reads the net at 195.04 because it counts none of the
-  metal inside the macro. The D input of `u_mbist.stage_fold[29]_reg`, an
-  800 um net that is not a macro net, reads 200.1. `make
-  diode-join-layers` finds 342 of the 3,844 macro inputs joined to their
-  diode only on Metal4 or Metal5. `make trial-gate-area` routed the base
-  again with the SRAM inputs' gate area scaled by 0.59 for OpenROAD's
-  antenna check: every macro input then passed the strict reading after
-  detailed routing, and the D input above read 200.6. The scale is not in
-  the flow, and the trial stops after detailed routing (runs: antenna
-  diodes at the macro pins).
 - `signoff run --release`, the kit's extra DRC rules and its density rules
   were not run on the GDS files of this run.
+- The antenna margins rest on few measurements. The 41% that an SRAM's
+  inner metal can take is the figure found on the release 2.1 layout, and
+  the 10% kept on cell inputs is twenty times the one gap measured between
+  the strict reading and `check_antennas` (200.1 against 199.1). The strict
+  reading runs outside `make signoff`, so a new layout is known to pass
+  only once `make antenna-strict` and `make eco-antenna-strict` have run
+  on it.
 - The testbench leaves one mutant uncaught: `queue_push` held at 1 in the
   completion flags of the delay line's symbol queue. It can only change the
   flag of a second queued symbol, and the queue never holds two symbols
@@ -198,7 +198,7 @@ failing check does not stop the others, and the target fails if any did.
 | `make place` | floorplan, power grid, placement, scan chains and setup repair |
 | `make cts` | clock trees, the early macro clock branch and timing repair after them |
 | `make diodes` | an antenna diode beside every macro input and every gate that a macro output drives, before global routing |
-| `make groute`, `make route` | global routing with timing and antenna repair, detailed routing |
+| `make groute`, `make route` | global routing with timing and antenna repair, detailed routing; both repair antennas with SRAM inputs held to 59% and cell inputs to 90% of the limit, as the later repair rounds do |
 | `make post-route` | three repair rounds on the extracted routed database, the first two also balancing the clock branches on it, and a round that buffers the nets whose slew sizing cannot mend |
 | `make final` | fill and the final database |
 | `make gds` | `build/flow/6_final.gds`, streamed from the final DEF with the kit's layouts |
@@ -220,7 +220,6 @@ failing check does not stop the others, and the target fails if any did.
 | `make macro-diodes`, `make macro-diodes-fault` | every macro input and macro-driven gate has a diode of its own within 60 um on the final database, and the same on a copy with the diode of one address pin removed |
 | `make antenna-strict`, `make eco-antenna-strict`, `make antenna-strict-fault` | the kit's antenna rule read strictly on the GDS of the base or the ECO revision (outside `make signoff`, about 25 minutes each), and the same on three small layouts that must fail, pass and fail |
 | `make diode-join-layers` | for each macro input, the lowest metal on which the route wires join it to its diode (a report) |
-| `make trial-gate-area` | a trial outside `make signoff`: the base's global routing stage routed again with the SRAM inputs' gate area scaled in run-time LEF copies, and the strict reading of that routed GDS |
 | `make extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the GDS of the base or the ECO revision (outside `make signoff`) |
 | `make picture`, `make layout-picture` | `runs/place.png` and `runs/layout.png` |
 | `python3 model/generate_cases.py` | regenerates the testbench vectors in `tests/cases` |
